@@ -1,0 +1,296 @@
+Siargaon-DIR specification
+==========================
+
+Siargaon-DIR is the home coherence directory of one compute die of a four-die
+accelerator. It records which agents hold each line homed on the die, sends
+invalidations through the die's mesh, counts their acknowledgments and returns
+completions to the die-to-die adapter. It keeps no data. The design is built in
+ASAP7 at 1.175 GHz (851 ps) as two levels: the partition ``dir_slice``, hardened
+once and placed four times, and the top ``siargaon_dir``, which holds the four
+slices (``u_slice0`` to ``u_slice3``) around a routing spine.
+
+Ports, formats, credits and registers are given in the document "Siargaon-DIR
+interface". The requirements are those of "Siargaon-DIR: implementation
+requirements".
+
+Directory organisation
+----------------------
+
+A slice holds 256 sets of 8 ways in eight ``fakeram_256x128`` macros. Row ``s``
+of every macro belongs to set ``s``. Coarse macro ``i`` (``u_coarse0`` to
+``u_coarse3``) holds the coarse words of ways ``2i`` (row bits [63:0]) and
+``2i+1`` (row bits [127:64]); fine macro ``i`` (``u_fine0`` to ``u_fine3``) holds
+their fine words in the same places. Every word is a SEC-DED codeword of the
+Hsiao type, with data in bits [55:0] and check bits in [63:56]. The all-zero word
+is a codeword, and it is the invalid word that the initialization sweep writes.
+
+Coarse word data:
+
+======== =========== ============================================================
+bits     field       meaning
+======== =========== ============================================================
+[23:0]   tag         ``line[33:10]``
+[25:24]  state       0 invalid, 1 shared, 2 owned, 3 poisoned
+[41:26]  clusters    bit ``c``: cluster ``c`` of this die may hold the line
+[44:42]  dies        bit ``r``: relative remote die ``r`` holds the line
+[55:45]  zero
+======== =========== ============================================================
+
+Fine word data:
+
+======== =========== ============================================================
+bits     field       meaning
+======== =========== ============================================================
+[7p+6]   valid       pointer ``p`` (0 to 3) names a core
+[7p+5:   cluster,    ``{cluster[3:0], core[1:0]}`` of that core
+7p]      core
+[28]     overflow    1: the local sharers are tracked by the cluster bits alone
+[55:29]  zero
+======== =========== ============================================================
+
+A line is in pointer mode while ``overflow`` is 0. Its local sharers are then
+exactly the valid pointers, and ``clusters`` is the OR of their clusters. Remote
+sharers are always the ``dies`` bits, exactly. A line whose local sharers
+outnumber four sets ``overflow``, clears its pointers, and is then tracked by
+``clusters``. An owned line has one agent: pointer 0 with overflow 0 for a local
+core, or a single ``dies`` bit for a remote die.
+
+A way is matched when its state is shared or owned and its tag equals the
+request's. A poisoned way is neither matched nor allocated until the next
+``rst_n``.
+
+Request table
+-------------
+
+In the table, *R* is the requester agent (a local core, or a remote die as one
+agent). "Invalidate X" sends invalidations to X and completes when every named
+agent has acknowledged.
+
+========== ================================ ============================== ====================
+request    shared line                      owned by another agent          miss
+========== ================================ ============================== ====================
+ReadShared add R, ``GrantShared``           invalidate the owner, the line  allocate, shared by
+                                            becomes shared by R alone,      R, ``GrantShared``
+                                            ``GrantShared``
+ReadUnique invalidate every sharer but R,   invalidate the owner, owned by  allocate, owned by
+           owned by R, ``GrantOwned``       R, ``GrantOwned``               R, ``GrantOwned``
+Upgrade    as ReadUnique; ``GrantOwnedKeep`` as ReadUnique                  as ReadUnique
+           if the line is in pointer mode
+           and R is a pointer, or R is a
+           remote die whose bit is set
+Evict      remove R; the way is freed when  no change                       no change
+           no sharer is left; in overflow
+           mode the cluster bit stays
+========== ================================ ============================== ====================
+
+A line owned by R itself: ``ReadShared`` makes it shared by R alone with
+``GrantShared``, ``ReadUnique`` is answered ``GrantOwned`` and ``Upgrade``
+``GrantOwnedKeep``, both without a change, and ``Evict`` frees the way. Every
+request gets exactly one completion, ``EvictDone`` for an ``Evict``.
+
+Invalidation targets
+--------------------
+
+In pointer mode the targets are the named cores. In overflow mode they are all
+four cores of every cluster whose bit is set, except R's own core, because the
+cluster bit cannot tell R from its neighbours. An ``Upgrade`` on an overflowed
+line is answered as a ``ReadUnique``, with ``GrantOwned``. A remote die is
+invalidated through its ``dies`` bit and is never R's own die. The number of
+acknowledgments to expect is the number of target bits set over all branch
+packets, at most 67.
+
+Victims
+-------
+
+A miss allocates a way of its set. The way is chosen among those that are not
+poisoned and not pinned. A way is pinned while a table entry that has looked up
+its line, or has inherited that lookup's way on replay, is live. The first
+invalid eligible way is taken; when there is none, the first eligible way at or
+after a round-robin pointer is evicted, and the pointer then moves one past it.
+When every way is pinned or poisoned and at least one is pinned, the lookup
+makes no change, and the request waits in its entry and is replayed after the
+next release of any entry. When all eight ways are poisoned, the request is
+answered as a miss and nothing is recorded.
+
+An evicted line always has at least one agent. Its back-invalidations take the
+entry that the lookup reserved, with the victim's line, the ``victim`` flag set,
+and the expected count. That entry is freed by its last acknowledgment and sends
+no completion.
+
+Lookup pipeline
+---------------
+
+Cycle 0 is the cycle in which a request is valid at ``req_valid``.
+
+===== ===========================================================================
+cycle work
+===== ===========================================================================
+0     request written into the 4-entry intake buffer
+1     buffer head matched against every tail entry, then allocated as a lookup
+      or held (a held request enters the table and takes no read slot)
+2     read issue: address and enable at all eight macros
+3     read data (218 ps clock to output, 240 ps with the 10% derate) captured
+      after ECC check and correction of all 16 words
+4     bypass from older lookups, tag compare, hit or victim way, next state;
+      expected count, generation and way written into the entry
+5     ECC encode of all 16 words, multicast split, branch packets registered
+6     first invalidation valid at the outer edge
+7     write-back of the whole row, sampled by all eight macros
+===== ===========================================================================
+
+A read may issue in cycle *t* when no write-back is sampled in *t*, *t* is at
+least two cycles after the previous read, and, while any write-back is still
+pending, *t* is an even number of cycles after the previous read. An idle slice
+reads at once, and a busy one alternates reads and write-backs at one lookup
+every two cycles, whatever cycle the stream starts in. The last rule exists
+because reads two and three cycles apart would otherwise lock a busy slice into
+one lookup every three cycles.
+
+The first invalidation therefore leaves in cycle 6 against the bound of seven.
+A lookup with no invalidation has its completion ready at the end of cycle 4.
+
+Every lookup writes back the whole row, corrected and updated, even when it
+changes nothing.
+
+A read issues only while every branch queue has room for the packets of all
+lookups in flight, and a new request is matched only while the intake has an
+issue slot or the request is held.
+
+Acknowledgment path
+-------------------
+
+An acknowledgment is valid at ``ack_valid`` in its cycle 0 and registered at the
+port. In cycle 1 it is checked and counts down its entry. An entry whose count
+reaches zero is selected by the completion formatter in cycle 2, the completion
+crosses the slice in cycle 3 and is valid at ``cpl_valid`` in cycle 4, against
+the bound of five, provided a completion credit is held. Ready entries are
+selected oldest first by entry number order among equals.
+
+Table entries
+-------------
+
+The table has ``ACK_ENTRIES`` entries. An entry is free, held (behind a
+predecessor), ready (its predecessor has gone, waiting to replay), in lookup,
+waiting for acknowledgments, waiting to complete, or waiting for its grant
+acknowledgment. Each entry keeps its line, the request, its predecessor's
+number, a tail bit, its expected count, its generation and its way.
+
+- Same line. A new request whose line equals that of a tail entry is held. It
+  takes a free entry that names the tail as its predecessor and becomes the
+  tail, so each line's requests are served in arrival order. When an entry is
+  freed, its successor becomes ready and inherits its way. A ready entry is
+  replayed ahead of new requests, skips the match, and reads.
+- Same cycle. The match of a new request, its allocate-or-hold decision, and
+  that cycle's acknowledgment update and entry releases are one cycle's work. A
+  request whose only match is a tail being freed in the same cycle is not held,
+  so no wake-up can be lost.
+- Same set. A lookup is at most two reads younger than a lookup that has not
+  yet written back, and those older lookups read two and four cycles earlier.
+  Their updated rows are forwarded into the younger lookup in cycle 4, the
+  younger of the two first.
+- Victim conflict. When a lookup creates a victim entry for line V, every
+  younger lookup of line V that has been allocated but has not reached cycle 4
+  (at most one) is turned into a held entry behind the victim entry, and its
+  lookup changes nothing. The victim entry becomes the tail only if there is no
+  such lookup.
+- Reservations. Every lookup, new or replayed, reserves one entry for a possible
+  victim at its match or replay and returns it in cycle 4 if unused. A new
+  request is matched only while free entries less reservations are at least
+  two; a replay starts only while they are at least one.
+- Release. An ``Evict`` entry is freed when its completion is selected. A
+  granting entry is freed by its grant acknowledgment. A victim entry is freed
+  by its last acknowledgment. The generation bit of an entry changes when it is
+  freed.
+
+Keeping a granting entry until its grant acknowledgment means that a later
+request to the line is held until the grant has arrived, so an agent never
+receives an invalidation of a grant that is still on its way.
+
+ECC and errors
+--------------
+
+A single-bit error in any word is corrected and counted (``err_ecc_single``,
+once a lookup). The corrected row is written back. A double-bit error in a fine
+word sets the line's overflow bit and clears its pointers, so the line falls
+back to its cluster bits, which are exact at cluster level, and stays coherent
+(``err_ecc_fine``). A double-bit error in a coarse word poisons that way: it is
+written back as a poisoned word, excluded from matching and allocation until
+the next reset, logged with set and way on ``err_log`` and raised as an
+uncontained error (``err_ecc_coarse``), because the agents that hold that line
+can no longer be named. Dropped acknowledgments and request flits without
+credit are counted.
+
+Initialization sweep
+--------------------
+
+After ``rst_n`` ends, ``dir_lookup`` writes the invalid word into row 0 to 255 of
+all eight macros, one row a cycle, in the first 256 cycles. No request credit is
+returned before the sweep ends. With ``cfg_enable`` at 1, the first of the four
+initial ``req_credit`` pulses is at the slice port no later than 260 cycles after
+the first cycle in which ``rst_n`` is high at the slice port.
+
+Top function
+------------
+
+Two request lanes carry one request a cycle each. The spine router writes them
+into the four ``spine_credit_queue`` instances (``u_queue0`` to ``u_queue3``,
+8 entries each), which feed the slices by the slices' request credits and return
+``d2d_req_credit`` pulses as entries leave. The completion merge
+(``spine_cpl_merge``) takes the slices' completions round-robin onto two lanes.
+Every slice sees the same number of register stages to and from the adapter,
+whatever its distance along the spine.
+
+``apb_regs`` holds the registers. ``CONTROL`` reaches the slices as
+``cfg_enable`` and ``cfg_die`` through the toggle handshake given in the
+interface document. The top returns its initial ``d2d_req_credit`` pulses only
+when the main domain is ready (272 cycles after reset, so after every slice's
+sweep) and has received a ``CONTROL`` word with ``ENABLE`` set.
+
+Clocks, resets and modes
+------------------------
+
+================ =========== =================================== ==============
+clock            source      func                                shift
+================ =========== =================================== ==============
+``clk``          ``clk``     851 ps, setup uncertainty 25 ps,    5 ns
+                             hold uncertainty 8 ps
+``pclk``         ``pclk``    10 ns, asynchronous to ``clk``      5 ns
+================ =========== =================================== ==============
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+``rst_n`` resets the main domain and ``presetn`` the APB domain. Each enters
+through a two-stage synchronizer at the top, which both asserts and releases
+the synchronous reset on its own clock, so both clocks must run during reset.
+The slices get the synchronized ``rst_n`` through the same number of register
+stages.
+
+================ ============================================================ =============== ============
+reset            what it does alone                                           minimum (clk)   minimum (pclk)
+================ ============================================================ =============== ============
+``rst_n``        empties the directory (the sweep), the table, the queues,   8 cycles        none
+                 the merge and all credit counters; clears the counters and
+                 the error log; sets the main copy of ``CONTROL`` to 0 until
+                 the APB side sends it again, which it does when the
+                 synchronized ``READY`` rises; APB registers keep their
+                 values
+``presetn``      sets every APB register to its reset value and then sends    none            4 cycles
+                 ``CONTROL`` (now 0) to the main domain, which stops
+                 returning request credits; transactions in flight complete
+================ ============================================================ =============== ============
+
+``rst_n`` needs no minimum in ``pclk`` cycles because ``READY`` stays low for at
+least 272 ``clk`` cycles after it (23 ``pclk`` cycles), which the APB side always
+sees. ``presetn`` needs none in ``clk`` cycles, because the main domain only
+takes a whole word when the toggle arrives, and a transfer cut by ``presetn``
+is followed by a new one with the reset value. While a domain is in reset its
+ports accept nothing: ``apb_pready`` is 0, and no credit is returned.
+
+Scan and clock gating
+---------------------
+
+Every register is a mux-D scan flop, swapped in after the floorplan and stitched
+by location after global placement. The slice has 8 chains; the top has four
+chains of its own ``clk`` registers and one of its ``pclk`` registers. No chain
+ends on the first stage of a synchronizer. Clock gates (``dir_clock_gate``, the
+kit's ICG cell with its test enable on ``scan_en``) gate every register bank that
+has an enable: each table entry, each pipeline stage and each output register.
