@@ -121,7 +121,7 @@ given no credit for it is dropped and counted in ``FLIT_DROP``.
 channel                     sender           receiver         initial credits
 =========================== ================ ================ ===================
 slice request               top queue        slice intake     4
-slice completion            slice            top merge        2
+slice completion            slice            top merge        4
 slice invalidation branch b slice            mesh             set by the mesh,
                                                               at most 15
 top request queue n         adapter          top queue n      8
