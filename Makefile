@@ -1,0 +1,232 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD ?= build
+
+# Each stage is keyed by the content of its inputs and by the key of the stage before it, so make
+# restarts from the first stage whose inputs changed, whatever the files' dates.
+key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
+
+# a stage with an output missing is built again
+redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
+
+.PHONY: all FORCE ci
+.PHONY: synth floorplan place abstract check check-cases early clean-dir_slice
+.PHONY: top-synth top-floorplan top-place top-check top-check-cases top-early clean-siargaon_dir
+
+all: place check top-place top-check
+
+# dir_slice
+
+S := $(BUILD)/dir_slice
+S_LOGS := $(S)/logs
+S_REPORTS := $(S)/reports
+S_STAMPS := $(S)/stamps
+S_ABSTRACT := $(S)/abstract
+S_SDC := constraints/dir_slice/func.sdc
+S_FLOW := flow/asap7.tcl flow/dir_slice/settings.tcl flow/dir_slice/open.tcl $(S_SDC)
+S_RTL := $(shell python3 scripts/rtl_files.py dir_slice rtl)
+
+S_SYNTH_KEY := $(call key,synth,$(S_RTL) $(TOOL_FILES) flow/asap7.tcl $(S_SDC))
+S_FLOORPLAN_KEY := $(call key,$(S_SYNTH_KEY),$(S_FLOW) flow/dir_slice/floorplan.tcl flow/scan_swap.tcl)
+S_PDN_KEY := $(call key,$(S_FLOORPLAN_KEY),$(S_FLOW) flow/dir_slice/pdn.tcl)
+S_GPL_KEY := $(call key,$(S_PDN_KEY),$(S_FLOW) flow/dir_slice/global_place.tcl)
+S_SCAN_KEY := $(call key,$(S_GPL_KEY),$(S_FLOW) flow/dir_slice/scan.tcl flow/scan_stitch.tcl)
+S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl)
+S_ABSTRACT_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
+
+synth: $(S_STAMPS)/1_synth.$(S_SYNTH_KEY)
+floorplan: $(S_STAMPS)/2_floorplan.$(S_FLOORPLAN_KEY)
+place: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
+abstract: $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY)
+
+$(S_STAMPS)/1_synth.$(S_SYNTH_KEY): $(call redo,$(S)/1_synth.v)
+	@mkdir -p $(S_STAMPS) $(S_LOGS) $(S_REPORTS)
+	rm -f $(S_STAMPS)/1_synth.*
+	test -n "$(strip $(S_RTL))"
+	printf '%s\n' $(S_RTL) > $(S)/1_synth.files
+	$(call synthesize,dir_slice,$(S)/1_synth.files,$(S_SDC),$(S)/1_synth.v,$(S_LOGS)/1_synth.log)
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(S_LOGS)/1_synth.log | tee $(S_REPORTS)/synth_summary.txt
+	touch $@
+
+$(S_STAMPS)/2_floorplan.$(S_FLOORPLAN_KEY): $(S_STAMPS)/1_synth.$(S_SYNTH_KEY) $(call redo,$(S)/2_floorplan.odb)
+	rm -f $(S_STAMPS)/2_floorplan.*
+	NETLIST=$(S)/1_synth.v SDC=$(S_SDC) OUTPUT=$(S)/2_floorplan.odb \
+	  $(call layout,flow/dir_slice/floorplan.tcl,$(S_LOGS)/2_floorplan.log)
+	touch $@
+
+$(S_STAMPS)/3_pdn.$(S_PDN_KEY): $(S_STAMPS)/2_floorplan.$(S_FLOORPLAN_KEY) $(call redo,$(S)/3_pdn.odb)
+	rm -f $(S_STAMPS)/3_pdn.*
+	INPUT=$(S)/2_floorplan.odb SDC=$(S_SDC) OUTPUT=$(S)/3_pdn.odb \
+	  $(call layout,flow/dir_slice/pdn.tcl,$(S_LOGS)/3_pdn.log)
+	touch $@
+
+$(S_STAMPS)/4_global_place.$(S_GPL_KEY): $(S_STAMPS)/3_pdn.$(S_PDN_KEY) $(call redo,$(S)/4_global_place.odb)
+	rm -f $(S_STAMPS)/4_global_place.*
+	INPUT=$(S)/3_pdn.odb SDC=$(S_SDC) OUTPUT=$(S)/4_global_place.odb \
+	  $(call layout,flow/dir_slice/global_place.tcl,$(S_LOGS)/4_global_place.log)
+	touch $@
+
+$(S_STAMPS)/5_scan.$(S_SCAN_KEY): $(S_STAMPS)/4_global_place.$(S_GPL_KEY) $(call redo,$(S)/5_scan.odb)
+	rm -f $(S_STAMPS)/5_scan.*
+	INPUT=$(S)/4_global_place.odb SDC=$(S_SDC) OUTPUT=$(S)/5_scan.odb \
+	  $(call layout,flow/dir_slice/scan.tcl,$(S_LOGS)/5_scan.log)
+	touch $@
+
+$(S_STAMPS)/6_place.$(S_PLACE_KEY): $(S_STAMPS)/5_scan.$(S_SCAN_KEY) $(call redo,$(S)/6_place.odb $(S)/6_place.def)
+	rm -f $(S_STAMPS)/6_place.*
+	INPUT=$(S)/5_scan.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) \
+	  OUTPUT=$(S)/6_place.odb OUTPUT_DEF=$(S)/6_place.def \
+	  $(call layout,flow/dir_slice/detail_place.tcl,$(S_LOGS)/6_place.log)
+	touch $@
+
+# hand-off views of the slice
+# The timing views are written from a copy of the constraints without the driving cell, which would
+# otherwise count into every arc, and each corner in a session of its own, so that no view takes
+# another corner's clock to output. The three sessions run side by side.
+S_VIEWS := $(S_ABSTRACT)/dir_slice.lef $(foreach corner,ss tt ff,$(S_ABSTRACT)/dir_slice_$(corner).lib)
+
+$(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/6_place.$(S_PLACE_KEY) $(call redo,$(S_VIEWS))
+	rm -f $(S_STAMPS)/abstract.* $(S_VIEWS)
+	mkdir -p $(S_ABSTRACT)
+	sed '/^[[:space:]]*set_driving_cell/d' $(S_SDC) > $(S_ABSTRACT)/views.sdc
+	! grep -q set_driving_cell $(S_ABSTRACT)/views.sdc
+	INPUT=$(S)/6_place.odb OUTPUT_LEF=$(S_ABSTRACT)/dir_slice.lef \
+	  $(call layout,flow/dir_slice/abstract.tcl,$(S_LOGS)/abstract_lef.log)
+	for corner in SS TT FF; do \
+	  lower=$$(tr A-Z a-z <<< $$corner); \
+	  ( INPUT_DEF=$(S)/6_place.def SDC=$(S_ABSTRACT)/views.sdc CORNER=$$corner \
+	    OUTPUT_LIB=$(S_ABSTRACT)/dir_slice_$$lower.lib \
+	    $(call timing_view,flow/dir_slice/timing_view.tcl,$(S_LOGS)/abstract_$$lower.log) ) & \
+	done; \
+	status=0; for job in 1 2 3; do wait -n || status=1; done; exit $$status
+	test -s $(S_ABSTRACT)/dir_slice_ss.lib -a -s $(S_ABSTRACT)/dir_slice_tt.lib -a -s $(S_ABSTRACT)/dir_slice_ff.lib
+	touch $@
+
+# the placed slice against the floorplan, scan and Vt targets
+check: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
+	$(call check,scripts/utilization.tcl,$(S_LOGS)/check_start_utilization.log,$(S)/2_floorplan.odb 62 64.5)
+	$(call check,scripts/utilization.tcl,$(S_LOGS)/check_utilization.log,$(S)/6_place.odb 60 75)
+	$(call check,scripts/slvt_share.tcl,$(S_LOGS)/check_slvt_share.log,$(S)/6_place.odb 28)
+	$(call check,scripts/check_floorplan.tcl,$(S_LOGS)/check_floorplan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
+	$(call check,scripts/check_scan.tcl,$(S_LOGS)/check_scan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
+
+# each check rejects its bad input
+check-cases:
+	@mkdir -p $(S_LOGS)
+	$(call check_fails,scripts/utilization.tcl,$(S_LOGS)/case_utilization.log,tests/cases/dir_slice_bad_floorplan.def 60 75)
+	$(call check_fails,scripts/slvt_share.tcl,$(S_LOGS)/case_slvt_share.log,tests/cases/dir_slice_bad_floorplan.def 28)
+	$(call check_fails,scripts/check_floorplan.tcl,$(S_LOGS)/case_floorplan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
+	$(call check_fails,scripts/check_scan.tcl,$(S_LOGS)/case_scan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
+
+early: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
+	signoff run signoff/dir_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dir_slice.early --early $(S)/6_place.def
+
+clean-dir_slice:
+	rm -rf $(S_STAMPS) $(S_LOGS) $(S_REPORTS) $(S_ABSTRACT) $(S)/*.odb $(S)/*.def $(S)/1_synth.*
+
+# siargaon_dir
+
+T := $(BUILD)/siargaon_dir
+T_LOGS := $(T)/logs
+T_REPORTS := $(T)/reports
+T_STAMPS := $(T)/stamps
+T_SDC := constraints/siargaon_dir/func.sdc
+T_FLOW := flow/asap7.tcl flow/siargaon_dir/settings.tcl flow/siargaon_dir/open.tcl $(T_SDC)
+T_RTL := $(shell python3 scripts/rtl_files.py siargaon_dir rtl --block dir_slice)
+T_SLICE := SLICE_LEF=$(S_ABSTRACT)/dir_slice.lef SLICE_LIB=$(S_ABSTRACT)/dir_slice_ss.lib
+
+T_SYNTH_KEY := $(call key,$(S_ABSTRACT_KEY),$(T_RTL) $(TOOL_FILES) flow/asap7.tcl $(T_SDC))
+T_FLOORPLAN_KEY := $(call key,$(T_SYNTH_KEY),$(T_FLOW) flow/siargaon_dir/floorplan.tcl flow/scan_swap.tcl)
+T_PDN_KEY := $(call key,$(T_FLOORPLAN_KEY),$(T_FLOW) flow/siargaon_dir/pdn.tcl)
+T_GPL_KEY := $(call key,$(T_PDN_KEY),$(T_FLOW) flow/siargaon_dir/global_place.tcl)
+T_SCAN_KEY := $(call key,$(T_GPL_KEY),$(T_FLOW) flow/siargaon_dir/scan.tcl flow/scan_stitch.tcl)
+T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place.tcl)
+
+top-synth: $(T_STAMPS)/1_synth.$(T_SYNTH_KEY)
+top-floorplan: $(T_STAMPS)/2_floorplan.$(T_FLOORPLAN_KEY)
+top-place: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
+
+# the slice is a hardened block: its own file gives the ports and its abstract the timing
+$(T_STAMPS)/1_synth.$(T_SYNTH_KEY): $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY) $(call redo,$(T)/1_synth.v)
+	@mkdir -p $(T_STAMPS) $(T_LOGS) $(T_REPORTS)
+	rm -f $(T_STAMPS)/1_synth.*
+	test -n "$(strip $(T_RTL))"
+	printf '%s\n' $(T_RTL) > $(T)/1_synth.files
+	$(call synthesize,siargaon_dir,$(T)/1_synth.files,$(T_SDC),$(T)/1_synth.v,$(T_LOGS)/1_synth.log,dir_slice $(S_ABSTRACT)/dir_slice_ss.lib)
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(T_LOGS)/1_synth.log | tee $(T_REPORTS)/synth_summary.txt
+	touch $@
+
+$(T_STAMPS)/2_floorplan.$(T_FLOORPLAN_KEY): $(T_STAMPS)/1_synth.$(T_SYNTH_KEY) $(call redo,$(T)/2_floorplan.odb)
+	rm -f $(T_STAMPS)/2_floorplan.*
+	$(T_SLICE) NETLIST=$(T)/1_synth.v SDC=$(T_SDC) OUTPUT=$(T)/2_floorplan.odb \
+	  $(call layout,flow/siargaon_dir/floorplan.tcl,$(T_LOGS)/2_floorplan.log)
+	touch $@
+
+$(T_STAMPS)/3_pdn.$(T_PDN_KEY): $(T_STAMPS)/2_floorplan.$(T_FLOORPLAN_KEY) $(call redo,$(T)/3_pdn.odb)
+	rm -f $(T_STAMPS)/3_pdn.*
+	$(T_SLICE) INPUT=$(T)/2_floorplan.odb SDC=$(T_SDC) OUTPUT=$(T)/3_pdn.odb \
+	  $(call layout,flow/siargaon_dir/pdn.tcl,$(T_LOGS)/3_pdn.log)
+	touch $@
+
+$(T_STAMPS)/4_global_place.$(T_GPL_KEY): $(T_STAMPS)/3_pdn.$(T_PDN_KEY) $(call redo,$(T)/4_global_place.odb)
+	rm -f $(T_STAMPS)/4_global_place.*
+	$(T_SLICE) INPUT=$(T)/3_pdn.odb SDC=$(T_SDC) OUTPUT=$(T)/4_global_place.odb \
+	  $(call layout,flow/siargaon_dir/global_place.tcl,$(T_LOGS)/4_global_place.log)
+	touch $@
+
+$(T_STAMPS)/5_scan.$(T_SCAN_KEY): $(T_STAMPS)/4_global_place.$(T_GPL_KEY) $(call redo,$(T)/5_scan.odb)
+	rm -f $(T_STAMPS)/5_scan.*
+	$(T_SLICE) INPUT=$(T)/4_global_place.odb SDC=$(T_SDC) OUTPUT=$(T)/5_scan.odb \
+	  $(call layout,flow/siargaon_dir/scan.tcl,$(T_LOGS)/5_scan.log)
+	touch $@
+
+$(T_STAMPS)/6_place.$(T_PLACE_KEY): $(T_STAMPS)/5_scan.$(T_SCAN_KEY) $(call redo,$(T)/6_place.odb $(T)/6_place.def)
+	rm -f $(T_STAMPS)/6_place.*
+	$(T_SLICE) INPUT=$(T)/5_scan.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) \
+	  OUTPUT=$(T)/6_place.odb OUTPUT_DEF=$(T)/6_place.def \
+	  $(call layout,flow/siargaon_dir/detail_place.tcl,$(T_LOGS)/6_place.log)
+	touch $@
+
+# the placed top against the floorplan, scan and Vt targets
+top-check: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
+	python3 scripts/top_channels.py $(T)/6_place.def $(S_ABSTRACT)/dir_slice.lef $(T_REPORTS)/channels.txt
+	$(call check,scripts/slvt_share.tcl,$(T_LOGS)/check_slvt_share.log,$(T)/6_place.odb 28)
+	$(call check,scripts/check_scan.tcl,$(T_LOGS)/check_scan.log,$(T)/6_place.odb flow/siargaon_dir/settings.tcl)
+
+# the channel measurement must refuse a floorplan with a wide channel, a turned slice and a stray mesh pin
+top-check-cases:
+	@mkdir -p $(T_REPORTS)
+	! python3 scripts/top_channels.py tests/cases/top_channels_bad.def tests/cases/top_channels_slice.lef \
+	  $(T_REPORTS)/channels_bad.txt
+	grep -q '^channel 0-1 um .*FAIL$$' $(T_REPORTS)/channels_bad.txt
+	grep -q '^u_slice3 orientation .*FAIL$$' $(T_REPORTS)/channels_bad.txt
+	grep -q '^mesh_s2_ pins beside u_slice2 .*FAIL$$' $(T_REPORTS)/channels_bad.txt
+
+top-early: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
+	signoff run signoff/siargaon_dir.toml -j $(THREADS) -D slice=$(S_ABSTRACT) \
+	  --out $(BUILD)/signoff/siargaon_dir.early --early $(T)/6_place.def
+
+clean-siargaon_dir:
+	rm -rf $(T_STAMPS) $(T_LOGS) $(T_REPORTS) $(T)/*.odb $(T)/*.def $(T)/1_synth.*
+
+# continuous integration
+# Every step runs and is counted. A step whose flow stage failed is counted as failed without
+# running it again.
+CI_STEPS := place check:place check-cases early:place top-place:place top-check:top-place \
+	top-check-cases top-early:top-place
+
+ci:
+	@passed=0; failed=0; broken=" "; \
+	for step in $(CI_STEPS); do \
+	  target=$${step%%:*}; needs=$${step#*:}; \
+	  if [ "$$needs" != "$$step" ] && [[ "$$broken" == *" $$needs "* ]]; then \
+	    echo "ci: $$target not run, $$needs failed"; status=1; \
+	  else \
+	    echo "ci: $$target"; $(MAKE) --no-print-directory $$target; status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); broken="$$broken$$target "; echo "ci: $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

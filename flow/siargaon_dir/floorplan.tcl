@@ -1,0 +1,114 @@
+source [file dirname [info script]]/open.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# outline
+# Every size follows from the slice abstract. The slices sit on the 0.192 um step that the M4 and
+# M6 tracks share, so their edge pins land on the top's tracks.
+proc snap {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+set slice [$db findMaster dir_slice]
+set slice_width [ord::dbu_to_microns [$slice getWidth]]
+set slice_height [ord::dbu_to_microns [$slice getHeight]]
+set site_master [[lindex [$db getLibs] 0] findSite $site]
+set site_width [ord::dbu_to_microns [$site_master getWidth]]
+set row_height [ord::dbu_to_microns [$site_master getHeight]]
+
+set west_x [snap $outer_gap $site_width]
+set spine_x [expr {$west_x + $slice_width}]
+set east_x [snap [expr {$spine_x + $spine_width}] $site_width]
+set die_width [snap [expr {$east_x + $slice_width + $outer_gap}] $site_width]
+set lower_y [snap $spine_end_margin $pin_step]
+set upper_y [snap [expr {$lower_y + $slice_height + $slice_channel}] $pin_step]
+set die_height [expr {ceil(($upper_y + $slice_height + $far_end_margin) / $row_height - 1e-6) * $row_height}]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# slices
+# Slices 0 and 1 stand east of the spine, 2 and 3 west of it mirrored, so every spine edge faces the spine.
+foreach {name x y orient} [list \
+  u_slice0 $east_x $lower_y R0 \
+  u_slice1 $east_x $upper_y R0 \
+  u_slice2 $west_x $lower_y MY \
+  u_slice3 $west_x $upper_y MY] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# queue regions
+# The registers of queue n are held to the half of the spine beside the middle of slice n, where its
+# spine-edge pins are. Left free, the placer pulls the upper queues down to the lane registers at the
+# spine end, and a region of the slice's full height stretches the queue's read mux.
+set spine_middle [expr {$spine_x + $spine_width / 2}]
+set lower_band [expr {$lower_y + ($slice_height - $queue_height) / 2}]
+set upper_band [expr {$upper_y + ($slice_height - $queue_height) / 2}]
+foreach {queue box} [list \
+  u_queue0 [list $spine_middle $lower_band $east_x [expr {$lower_band + $queue_height}]] \
+  u_queue1 [list $spine_middle $upper_band $east_x [expr {$upper_band + $queue_height}]] \
+  u_queue2 [list $spine_x $lower_band $spine_middle [expr {$lower_band + $queue_height}]] \
+  u_queue3 [list $spine_x $upper_band $spine_middle [expr {$upper_band + $queue_height}]]] {
+  set region [odb::dbRegion_create $block $queue]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $queue]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $queue.* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} { error "no register of $queue found for its region" }
+}
+
+# mesh pins
+# Each mesh port takes the layer and height of the slice pin that it feeds, on the die edge beside it.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match mesh_s* $port]} continue
+  set slice_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dir_slice"} { set slice_pin $iterm }
+  }
+  if {$slice_pin eq ""} { error "$port reaches no slice pin" }
+  set box [$slice_pin getBBox]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set layer [[lindex [[lindex [[$slice_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  if {[ord::dbu_to_microns [$box xMin]] < $die_width / 2} {
+    set x [expr {$mesh_pin_length / 2}]
+  } else {
+    set x [expr {$die_width - $mesh_pin_length / 2}]
+  }
+  place_pin -pin_name $port -layer [$layer getName] -location [list $x $y] -pin_size [list $mesh_pin_length $width]
+}
+
+# spine end pins
+# The adapter, the APB master and the test pins all meet the spine at its bottom end.
+set spine_end_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match mesh_s* [$bterm getName]]} { lappend spine_end_pins [$bterm getName] }
+}
+set_io_pin_constraint -pin_names $spine_end_pins \
+  -region bottom:[expr {$spine_x - $spine_end_span}]-[expr {$spine_x + $spine_width + $spine_end_span}]
+place_pins -hor_layers {M4 M6} -ver_layers $spine_end_layers
+
+# rows, keep-outs and taps
+set halo_x [snap $macro_halo $site_width]
+set halo_y [expr {2 * $row_height}]
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+puts [format "floorplan: die %.3f x %.3f um, slices at x %.3f and %.3f, y %.3f and %.3f, channel %.3f um" \
+  $die_width $die_height $west_x $east_x $lower_y $upper_y [expr {$upper_y - $lower_y - $slice_height}]]
+
+source $flow_dir/scan_swap.tcl
+
+report_design_area
+write_db $::env(OUTPUT)

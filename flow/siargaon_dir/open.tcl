@@ -1,0 +1,21 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/asap7.tcl
+source $flow_dir/siargaon_dir/settings.tcl
+
+if {[info exists from_db]} {
+  read_db $from_db
+} else {
+  read_lef -tech $tech_lef
+  foreach lef [concat $cell_lefs [list $::env(SLICE_LEF)]] { read_lef -library $lef }
+}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach lib [concat $libs($corner) [list $::env(SLICE_LIB)]] { read_liberty $lib }
+if {![info exists from_db]} {
+  read_verilog $::env(NETLIST)
+  link_design $design
+}
+
+read_sdc $::env(SDC)
+source $rc_script
+set_dont_use $dont_use_cells
+if {[info exists from_db]} { set_routing_layers -signal $min_signal_layer-$max_signal_layer }

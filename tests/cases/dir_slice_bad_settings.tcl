@@ -1,0 +1,2 @@
+source flow/dir_slice/settings.tcl
+set max_signal_layer M7
