@@ -1,5 +1,5 @@
 module spine_cpl_merge #(
-    parameter BUFFER_DEPTH = 2
+    parameter BUFFER_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
