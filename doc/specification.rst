@@ -93,8 +93,11 @@ Invalidation targets
 
 In pointer mode the targets are the named cores. In overflow mode they are all
 four cores of every cluster whose bit is set, except R's own core, because the
-cluster bit cannot tell R from its neighbours. An ``Upgrade`` on an overflowed
-line is answered as a ``ReadUnique``, with ``GrantOwned``. A remote die is
+cluster bit cannot tell R from its neighbours. An ``Upgrade`` from a local core
+on an overflowed line is answered as a ``ReadUnique``, with ``GrantOwned``. A
+remote die is tracked exactly in every mode, so its ``Upgrade`` keeps its data
+when its bit is set. Back-invalidations of a victim go to every agent of the
+victim line, with no exemption. A remote die is
 invalidated through its ``dies`` bit and is never R's own die. The number of
 acknowledgments to expect is the number of target bits set over all branch
 packets, at most 67.
@@ -109,7 +112,8 @@ invalid eligible way is taken; when there is none, the first eligible way at or
 after a round-robin pointer is evicted, and the pointer then moves one past it.
 When every way is pinned or poisoned and at least one is pinned, the lookup
 makes no change, and the request waits in its entry and is replayed after the
-next release of any entry. When all eight ways are poisoned, the request is
+next release of any entry. A release in the lookup's own cycle 4 counts as that
+release, because the pin that the lookup saw may be the one being released. When all eight ways are poisoned, the request is
 answered as a miss and nothing is recorded.
 
 An evicted line always has at least one agent. Its back-invalidations take the
@@ -190,13 +194,14 @@ number, a tail bit, its expected count, its generation and its way.
   younger of the two first.
 - Victim conflict. When a lookup creates a victim entry for line V, every
   younger lookup of line V that has been allocated but has not reached cycle 4
-  (at most one) is turned into a held entry behind the victim entry, and its
-  lookup changes nothing. The victim entry becomes the tail only if there is no
-  such lookup.
+  (at most one), including a request matched in that same cycle, is turned
+  into a held entry behind the victim entry, and its lookup changes nothing. The
+  victim entry becomes the tail only if there is no such lookup.
 - Reservations. Every lookup, new or replayed, reserves one entry for a possible
   victim at its match or replay and returns it in cycle 4 if unused. A new
   request is matched only while free entries less reservations are at least
-  two; a replay starts only while they are at least one.
+  two; a replay starts only while they are at least one. A replay that starts
+  in a cycle takes its reservation before that cycle's match is judged.
 - Release. An ``Evict`` entry is freed when its completion is selected. A
   granting entry is freed by its grant acknowledgment. A victim entry is freed
   by its last acknowledgment. The generation bit of an entry changes when it is
