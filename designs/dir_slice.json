@@ -25,9 +25,33 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "dir_slice_tb",
+    "files": [
+      "tb/dir_sram_fault.sv",
+      "model/dir_ref_pkg.sv",
+      "tb/dir_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=same_line +seed=1",
+      "+test=same_set +seed=2",
+      "+test=table_full +seed=3",
+      "+test=credits +seed=4",
+      "+test=ecc +seed=5",
+      "+test=protocol +seed=6",
+      "+test=overflow +seed=7",
+      "+test=latency +seed=8",
+      "+test=reset +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=workload +seed=12"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/dir_ref_pkg.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -34,6 +34,7 @@ output_ns = [0.0, 0.500]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/dir_sram_fault.sv", "model/fakeram_256x128.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
