@@ -136,9 +136,13 @@ cycle work
 3     read data (218 ps clock to output, 240 ps with the 10% derate) captured
       after ECC check and correction of all 16 words
 4     bypass from older lookups, tag compare, hit or victim way, next state;
-      expected count, generation and way written into the entry
-5     ECC encode of all 16 words, multicast split, branch packets registered
-6     first invalidation valid at the outer edge
+      way recorded in the entry
+5     ECC encode of all 16 words, multicast split, branch packets registered;
+      victim entry and victim-conflict conversion written in the table (a
+      victim entry being written acts as its line's tail for that cycle's
+      match)
+6     first invalidation valid at the outer edge; expected count loaded, before
+      any acknowledgment of it can reach the table
 7     write-back of the whole row, sampled by all eight macros
 ===== ===========================================================================
 
@@ -151,7 +155,8 @@ because reads two and three cycles apart would otherwise lock a busy slice into
 one lookup every three cycles.
 
 The first invalidation therefore leaves in cycle 6 against the bound of seven.
-A lookup with no invalidation has its completion ready at the end of cycle 4.
+A lookup with no invalidation has its completion valid at the spine edge in
+cycle 7 at the earliest.
 
 Every lookup writes back the whole row, corrected and updated, even when it
 changes nothing.
