@@ -32,7 +32,7 @@ S_FLOORPLAN_KEY := $(call key,$(S_SYNTH_KEY),$(S_FLOW) flow/dir_slice/floorplan.
 S_PDN_KEY := $(call key,$(S_FLOORPLAN_KEY),$(S_FLOW) flow/dir_slice/pdn.tcl)
 S_GPL_KEY := $(call key,$(S_PDN_KEY),$(S_FLOW) flow/dir_slice/global_place.tcl)
 S_SCAN_KEY := $(call key,$(S_GPL_KEY),$(S_FLOW) flow/dir_slice/scan.tcl flow/scan_stitch.tcl)
-S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl)
+S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl flow/port_buffers.tcl)
 S_ABSTRACT_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
 
 synth: $(S_STAMPS)/1_synth.$(S_SYNTH_KEY)
@@ -91,7 +91,7 @@ $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/6_place.$(S_PLACE_KEY) $(cal
 	mkdir -p $(S_ABSTRACT)
 	sed '/^[[:space:]]*set_driving_cell/d' $(S_SDC) > $(S_ABSTRACT)/views.sdc
 	! grep -q set_driving_cell $(S_ABSTRACT)/views.sdc
-	INPUT=$(S)/6_place.odb OUTPUT_LEF=$(S_ABSTRACT)/dir_slice.lef \
+	INPUT=$(S)/6_place.odb SDC=$(S_ABSTRACT)/views.sdc OUTPUT_LEF=$(S_ABSTRACT)/dir_slice.lef \
 	  $(call layout,flow/dir_slice/abstract.tcl,$(S_LOGS)/abstract_lef.log)
 	for corner in SS TT FF; do \
 	  lower=$$(tr A-Z a-z <<< $$corner); \
@@ -141,7 +141,7 @@ T_FLOORPLAN_KEY := $(call key,$(T_SYNTH_KEY),$(T_FLOW) flow/siargaon_dir/floorpl
 T_PDN_KEY := $(call key,$(T_FLOORPLAN_KEY),$(T_FLOW) flow/siargaon_dir/pdn.tcl)
 T_GPL_KEY := $(call key,$(T_PDN_KEY),$(T_FLOW) flow/siargaon_dir/global_place.tcl)
 T_SCAN_KEY := $(call key,$(T_GPL_KEY),$(T_FLOW) flow/siargaon_dir/scan.tcl flow/scan_stitch.tcl)
-T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place.tcl)
+T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place.tcl flow/port_buffers.tcl)
 
 top-synth: $(T_STAMPS)/1_synth.$(T_SYNTH_KEY)
 top-floorplan: $(T_STAMPS)/2_floorplan.$(T_FLOORPLAN_KEY)

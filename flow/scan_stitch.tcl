@@ -20,6 +20,13 @@ proc clock_root {iterm} {
   return ""
 }
 
+proc on_synchronizer {inst} {
+  foreach pattern $::synchronizer_first_stage {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
 # scan flops by the clock that they take
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -35,7 +42,34 @@ foreach clock [dict keys $domains] {
 
 dict for {clock chains} $scan_groups {
   if {![dict exists $domains $clock]} { error "no scan flop is clocked from $clock" }
-  set flops [lsort -integer -index 2 [dict get $domains $clock]]
+  set flops [dict get $domains $clock]
+
+  # The flop nearest each scan output ends its chain and drives the port from beside it. A
+  # synchronizer's first stage never ends a chain.
+  set tails [dict create]
+  foreach chain $chains {
+    set out_term [$block findBTerm "${scan_out_port}\[$chain\]"]
+    if {$out_term eq "NULL"} { error "chain $chain has no scan output" }
+    set port_box [$out_term getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set nearest -1
+    set distance 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      lassign [lindex $flops $index] inst x y
+      if {[on_synchronizer $inst]} continue
+      set reach [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest < 0 || $reach < $distance} {
+        set nearest $index
+        set distance $reach
+      }
+    }
+    if {$nearest < 0} { error "no flop can end chain $chain" }
+    dict set tails $chain [lindex $flops $nearest 0]
+    set flops [lreplace $flops $nearest $nearest]
+  }
+
+  set flops [lsort -integer -index 2 $flops]
   set count [llength $flops]
   set total [llength $chains]
 
@@ -45,43 +79,42 @@ dict for {clock chains} $scan_groups {
     set last [expr {($part + 1) * $count / $total - 1}]
     set members [lrange $flops $first $last]
 
+    set in_term [$block findBTerm "${scan_in_port}\[$chain\]"]
+    set out_term [$block findBTerm "${scan_out_port}\[$chain\]"]
+    if {$in_term eq "NULL"} { error "chain $chain has no scan input" }
+
     # each chain takes an equal slice of its clock's flops by height and walks it in lanes, east and
-    # back, with an even number of lanes so that it ends on the west side
+    # back, with an even number of lanes, towards its scan output
     set bottom [lindex $members 0 2]
     set top [lindex $members end 2]
     set lanes [expr {max(2, 2 * int(ceil(($top - $bottom + 1) / (2.0 * $lane_height))))}]
     set lane_height_chain [expr {($top - $bottom + 1.0) / $lanes}]
+    set lane_order {}
+    for {set lane 0} {$lane < $lanes} {incr lane} { lappend lane_order $lane }
+    set port_box [$out_term getBBox]
+    if {([$port_box yMin] + [$port_box yMax]) / 2.0 < ($bottom + $top) / 2.0} {
+      set lane_order [lreverse $lane_order]
+    }
     set order {}
-    for {set lane 0} {$lane < $lanes} {incr lane} {
+    set step 0
+    foreach lane $lane_order {
       set in_lane [lmap flop $members {
         set index [expr {min($lanes - 1, int(([lindex $flop 2] - $bottom) / $lane_height_chain))}]
         if {$index != $lane} continue
         set flop
       }]
-      if {$lane % 2 == 0} {
+      if {$step % 2 == 0} {
         lappend order {*}[lsort -integer -index 1 $in_lane]
       } else {
         lappend order {*}[lsort -integer -decreasing -index 1 $in_lane]
       }
+      incr step
     }
     set order [lmap flop $order { lindex $flop 0 }]
-
-    # a chain never ends on the first stage of a synchronizer
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [lsearch -glob $synchronizer_first_stage [[lindex $order $end] getName]] >= 0} {
-      incr end -1
-    }
-    if {$end < [llength $order] - 1} {
-      set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
-    }
-    foreach pattern $synchronizer_first_stage {
-      if {[string match $pattern [[lindex $order end] getName]]} { error "chain $chain ends on a synchronizer" }
-    }
+    lappend order [dict get $tails $chain]
+    if {[on_synchronizer [lindex $order end]]} { error "chain $chain ends on a synchronizer" }
 
     # scan_in[k], QN to SI down the chain, scan_out[k]
-    set in_term [$block findBTerm "${scan_in_port}\[$chain\]"]
-    set out_term [$block findBTerm "${scan_out_port}\[$chain\]"]
-    if {$in_term eq "NULL" || $out_term eq "NULL"} { error "chain $chain has no scan ports" }
     set net [$in_term getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "${scan_in_port}\[$chain\]"]

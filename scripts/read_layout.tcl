@@ -7,8 +7,7 @@ if {[file extension $layout] eq ".odb"} {
   read_db $layout
 } else {
   read_lef -tech $tech_lef
-  set block_lefs [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}]
-  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] { read_lef -library $lef }
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef -library $lef }
   read_def $layout
 }
 set block [ord::get_db_block]

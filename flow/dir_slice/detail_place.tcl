@@ -2,6 +2,8 @@ set from_db $::env(INPUT)
 source [file dirname [info script]]/open.tcl
 set reports $::env(REPORTS)
 
+source $flow_dir/port_buffers.tcl
+
 # the scan enable tree, like every other net, drives at most 64 pins a net
 set_max_fanout 64 [current_design]
 

@@ -3,25 +3,9 @@ source [file dirname [info script]]/open.tcl
 set reports $::env(REPORTS)
 
 # port buffers
-# Every port gets one buffer, held fixed so that repair neither removes nor doubles it. A mesh port
-# therefore passes exactly one top cell on its way to its slice. Ports under case analysis are left
-# out by buffer_ports and get theirs by hand. The scan ports are buffered here, after the stitch,
-# because they reach no register before it.
-buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
-  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
-  }
-}
-set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers]"
+# A mesh port passes exactly one top cell on its way to its slice. The scan ports are buffered here,
+# after the stitch, because they reach no register before it.
+source $flow_dir/port_buffers.tcl
 
 # the scan enable tree, like every other net, drives at most 64 pins a net
 set_max_fanout 64 [current_design]
