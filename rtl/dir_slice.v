@@ -1,5 +1,5 @@
 module dir_slice #(
-    parameter ACK_ENTRIES = 60
+    parameter ACK_ENTRIES = 65
 ) (
     input  wire        clk,
     input  wire        rst_n,
