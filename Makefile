@@ -1,4 +1,5 @@
 include tools/tools.mk
+include model/model.mk
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -10,7 +11,7 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 # a stage with an output missing is built again
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
-.PHONY: all FORCE ci
+.PHONY: all FORCE ci bench top-bench
 .PHONY: synth floorplan place abstract check check-cases early clean-dir_slice
 .PHONY: top-synth top-floorplan top-place top-check top-check-cases top-early clean-siargaon_dir
 
@@ -210,10 +211,19 @@ top-early: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
 clean-siargaon_dir:
 	rm -rf $(T_STAMPS) $(T_LOGS) $(T_REPORTS) $(T)/*.odb $(T)/*.def $(T)/1_synth.*
 
+# benches and design checks of sign-off, each level in a folder of its own
+bench:
+	signoff run signoff/dir_slice.toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/dir_slice.bench
+
+top-bench:
+	signoff run signoff/siargaon_dir.toml -j $(THREADS) -D slice=$(S_ABSTRACT) --only lock,design,bench \
+	  --out $(BUILD)/signoff/siargaon_dir.bench
+
 # continuous integration
 # Every step runs and is counted. A step whose flow stage failed is counted as failed without
 # running it again.
-CI_STEPS := place check:place check-cases early:place top-place:place top-check:top-place \
+CI_STEPS := bench top-bench place check:place check-cases early:place top-place:place top-check:top-place \
 	top-check-cases top-early:top-place
 
 ci:
