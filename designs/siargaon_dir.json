@@ -21,17 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.851, "target_ns": 0.851},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "siargaon_dir_tb",
+    "files": [
+      "tb/dir_sram_fault.sv",
+      "model/dir_ref_pkg.sv",
+      "tb/siargaon_tb_pkg.sv",
+      "tb/siargaon_dir_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sequential",
+      "+test=random +seed=11",
+      "+test=random +seed=23 +throttle",
+      "+test=hazards",
+      "+test=credits",
+      "+test=ecc",
+      "+test=protocol",
+      "+test=resets",
+      "+test=reset_min +seed=5",
+      "+test=config_reset",
+      "+test=config_reset +presetn"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["dir_slice", "fakeram_256x128"],
+  "model": "model/dir_ref_pkg.sv",
+  "macros": [
+    "dir_slice",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/siargaon_dir/func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/siargaon_dir/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

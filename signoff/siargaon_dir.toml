@@ -39,6 +39,7 @@ lib = { slow = "$slice/dir_slice_ss.lib", typical = "$slice/dir_slice_tt.lib", f
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/dir_sram_fault.sv", "model/fakeram_256x128.v"]
 
 [[crossing]]
 scheme = "reset"
