@@ -198,43 +198,43 @@ Every slice output is driven by a register, and every slice input except
 siargaon_dir ports
 ------------------
 
-======================== ===== ====== =============================================
-port                     dir   width  meaning
-======================== ===== ====== =============================================
-``clk``                  in    1      main clock
-``rst_n``                in    1      main reset, asynchronous, active low
-``pclk``                 in    1      APB clock
-``presetn``              in    1      APB reset, asynchronous, active low
-``d2d_req0_valid``       in    1      lane 0 request valid
-``d2d_req0_flit``        in    96     lane 0 request flit
-``d2d_req1_valid``       in    1      lane 1 request valid
-``d2d_req1_flit``        in    96     lane 1 request flit
-``d2d_req_credit``       out   4      bit n: one credit of queue n returned
-``d2d_cpl0_valid``       out   1      lane 0 completion valid
-``d2d_cpl0_flit``        out   64     lane 0 completion flit
-``d2d_cpl0_credit``      in    1      lane 0 completion credit pulse
-``d2d_cpl1_valid``       out   1      lane 1 completion valid
-``d2d_cpl1_flit``        out   64     lane 1 completion flit
-``d2d_cpl1_credit``      in    1      lane 1 completion credit pulse
-``mesh_s<n>_inv_valid``  out   4      slice n's ``inv_valid``
-``mesh_s<n>_inv_flit_b<b>`` out 64    slice n's branch b packet
-``mesh_s<n>_inv_credit`` in    4      slice n's ``inv_credit``
-``mesh_s<n>_ack_valid``  in    1      slice n's ``ack_valid``
-``mesh_s<n>_ack_msg``    in    24     slice n's ``ack_msg``
-``apb_psel``             in    1      APB select
-``apb_penable``          in    1      APB enable
-``apb_pwrite``           in    1      APB write
-``apb_paddr``            in    12     APB byte address
-``apb_pwdata``           in    32     APB write data
-``apb_prdata``           out   32     APB read data
-``apb_pready``           out   1      APB ready
-``apb_pslverr``          out   1      APB error
-``apb_irq``              out   1      interrupt, level, ``pclk`` domain
-``test_mode``            in    1      1 in scan modes
-``scan_en``              in    1      scan shift enable
-``scan_in``              in    13     scan chain inputs
-``scan_out``             out   13     scan chain outputs
-======================== ===== ====== =============================================
+============================ ===== ====== =============================================
+port                         dir   width  meaning
+============================ ===== ====== =============================================
+``clk``                      in    1      main clock
+``rst_n``                    in    1      main reset, asynchronous, active low
+``pclk``                     in    1      APB clock
+``presetn``                  in    1      APB reset, asynchronous, active low
+``d2d_req0_valid``           in    1      lane 0 request valid
+``d2d_req0_flit``            in    96     lane 0 request flit
+``d2d_req1_valid``           in    1      lane 1 request valid
+``d2d_req1_flit``            in    96     lane 1 request flit
+``d2d_req_credit``           out   4      bit n: one credit of queue n returned
+``d2d_cpl0_valid``           out   1      lane 0 completion valid
+``d2d_cpl0_flit``            out   64     lane 0 completion flit
+``d2d_cpl0_credit``          in    1      lane 0 completion credit pulse
+``d2d_cpl1_valid``           out   1      lane 1 completion valid
+``d2d_cpl1_flit``            out   64     lane 1 completion flit
+``d2d_cpl1_credit``          in    1      lane 1 completion credit pulse
+``mesh_s<n>_inv_valid``      out   4      slice n's ``inv_valid``
+``mesh_s<n>_inv_flit_b<b>``  out   64     slice n's branch b packet
+``mesh_s<n>_inv_credit``     in    4      slice n's ``inv_credit``
+``mesh_s<n>_ack_valid``      in    1      slice n's ``ack_valid``
+``mesh_s<n>_ack_msg``        in    24     slice n's ``ack_msg``
+``apb_psel``                 in    1      APB select
+``apb_penable``              in    1      APB enable
+``apb_pwrite``               in    1      APB write
+``apb_paddr``                in    12     APB byte address
+``apb_pwdata``               in    32     APB write data
+``apb_prdata``               out   32     APB read data
+``apb_pready``               out   1      APB ready
+``apb_pslverr``              out   1      APB error
+``apb_irq``                  out   1      interrupt, level, ``pclk`` domain
+``test_mode``                in    1      1 in scan modes
+``scan_en``                  in    1      scan shift enable
+``scan_in``                  in    13     scan chain inputs
+``scan_out``                 out   13     scan chain outputs
+============================ ===== ====== =============================================
 
 The ``mesh_s<n>_`` ports pass through one buffer each and have the slice's own
 registers behind them. Scan chains 0 to 7 each run through chain ``k`` of

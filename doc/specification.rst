@@ -38,15 +38,14 @@ bits     field       meaning
 
 Fine word data:
 
-======== =========== ============================================================
-bits     field       meaning
-======== =========== ============================================================
-[7p+6]   valid       pointer ``p`` (0 to 3) names a core
-[7p+5:   cluster,    ``{cluster[3:0], core[1:0]}`` of that core
-7p]      core
-[28]     overflow    1: the local sharers are tracked by the cluster bits alone
-[55:29]  zero
-======== =========== ============================================================
+========== ========== ============================================================
+bits       field      meaning
+========== ========== ============================================================
+[7p+6]     valid      pointer ``p`` (0 to 3) names a core
+[7p+5:7p]  core       ``{cluster[3:0], core[1:0]}`` of that core
+[28]       overflow   1: the local sharers are tracked by the cluster bits alone
+[55:29]    zero
+========== ========== ============================================================
 
 A line is in pointer mode while ``overflow`` is 0. Its local sharers are then
 exactly the valid pointers, and ``clusters`` is the OR of their clusters. Remote
@@ -66,22 +65,22 @@ In the table, *R* is the requester agent (a local core, or a remote die as one
 agent). "Invalidate X" sends invalidations to X and completes when every named
 agent has acknowledged.
 
-========== ================================ ============================== ====================
-request    shared line                      owned by another agent          miss
-========== ================================ ============================== ====================
-ReadShared add R, ``GrantShared``           invalidate the owner, the line  allocate, shared by
-                                            becomes shared by R alone,      R, ``GrantShared``
-                                            ``GrantShared``
-ReadUnique invalidate every sharer but R,   invalidate the owner, owned by  allocate, owned by
-           owned by R, ``GrantOwned``       R, ``GrantOwned``               R, ``GrantOwned``
-Upgrade    as ReadUnique; ``GrantOwnedKeep`` as ReadUnique                  as ReadUnique
-           if the line is in pointer mode
-           and R is a pointer, or R is a
-           remote die whose bit is set
-Evict      remove R; the way is freed when  no change                       no change
-           no sharer is left; in overflow
-           mode the cluster bit stays
-========== ================================ ============================== ====================
+========== ==================================== ================================ ========================
+request    shared line                          owned by another agent           miss
+========== ==================================== ================================ ========================
+ReadShared add R, ``GrantShared``               invalidate the owner, the line   allocate, shared by R,
+                                                becomes shared by R alone,       ``GrantShared``
+                                                ``GrantShared``
+ReadUnique invalidate every sharer but R, owned invalidate the owner, owned by   allocate, owned by R,
+           by R, ``GrantOwned``                 R, ``GrantOwned``                ``GrantOwned``
+Upgrade    as ReadUnique; ``GrantOwnedKeep`` if as ReadUnique                    as ReadUnique
+           the line is in pointer mode and R is
+           a pointer, or R is a remote die
+           whose bit is set
+Evict      remove R; the way is freed when no   no change                        no change
+           sharer is left; in overflow mode the
+           cluster bit stays
+========== ==================================== ================================ ========================
 
 A line owned by R itself: ``ReadShared`` makes it shared by R alone with
 ``GrantShared``, ``ReadUnique`` is answered ``GrantOwned`` and ``Upgrade``
@@ -274,25 +273,28 @@ the synchronous reset on its own clock, so both clocks must run during reset.
 The slices get the synchronized ``rst_n`` through the same number of register
 stages.
 
-================ ============================================================ =============== ============
-reset            what it does alone                                           minimum (clk)   minimum (pclk)
-================ ============================================================ =============== ============
-``rst_n``        empties the directory (the sweep), the table, the queues,   8 cycles        none
-                 the merge and all credit counters; clears the counters and
-                 the error log; sets the main copy of ``CONTROL`` to 0 until
-                 the APB side sends it again, which it does when the
-                 synchronized ``READY`` rises; APB registers keep their
-                 values
-``presetn``      sets every APB register to its reset value and then sends    none            4 cycles
-                 ``CONTROL`` (now 0) to the main domain, which stops
-                 returning request credits; transactions in flight complete
-================ ============================================================ =============== ============
+============ ============================================================ ============== ==============
+reset        what it does alone                                           minimum (clk)  minimum (pclk)
+============ ============================================================ ============== ==============
+``rst_n``    empties the directory (the sweep), the table, the queues,    8 cycles       none
+             the merge and all credit counters; clears the counters and
+             the error log; sets the main copy of ``CONTROL`` to 0 until
+             the APB side sends it again, which it does when the
+             synchronized ``READY`` rises; APB registers keep their
+             values
+``presetn``  sets every APB register to its reset value and then sends    none           4 cycles
+             ``CONTROL`` (now 0) to the main domain, which stops
+             returning request credits; transactions in flight complete
+============ ============================================================ ============== ==============
 
 ``rst_n`` needs no minimum in ``pclk`` cycles because ``READY`` stays low for at
 least 272 ``clk`` cycles after it (23 ``pclk`` cycles), which the APB side always
 sees. ``presetn`` needs none in ``clk`` cycles, because the main domain only
 takes a whole word when the toggle arrives, and a transfer cut by ``presetn``
-is followed by a new one with the reset value. While a domain is in reset its
+is followed by a new one with the reset value. Note that after ``presetn``
+alone the slices classify requesters with ``DIE`` = 0 until software writes
+``CONTROL`` again, so requests still in flight then can be treated as remote;
+this is an open item. While a domain is in reset its
 ports accept nothing: ``apb_pready`` is 0, and no credit is returned.
 
 Scan and clock gating
@@ -304,3 +306,51 @@ chains of its own ``clk`` registers and one of its ``pclk`` registers. No chain
 ends on the first stage of a synchronizer. Clock gates (``dir_clock_gate``, the
 kit's ICG cell with its test enable on ``scan_en``) gate every register bank that
 has an enable: each table entry, each pipeline stage and each output register.
+
+Floorplan
+---------
+
+The slice outline is derived from the synthesized slice at 65 table entries:
+9,411 um2 of cells, counting every flop at its scan twin's size, and 11,236 um2
+for the eight macros (16.72 um by 84 um each). At 63% starting utilization the
+core needs 32,770 um2, which at an aspect of 1.6 gives a core of 143.1 um by
+229.0 um and a die of 145.3 um by 231.1 um. The long edges are the spine edge
+(west in the N orientation) and the outer edge (east).
+
+The macros stand in two rows of four against the north and south edges, ways
+0 to 3 in the north row and ways 4 to 7 in the south. In each row the coarse
+and fine macro of the same ways face each other (FN and N) around a 12 um pin
+channel that holds their capture, ECC and write-back logic. The band between
+the rows runs from the spine edge to the outer edge and holds the table, the
+intake at its west end and the multicast generator at its east end, so no
+request, invalidation, acknowledgment or completion bus crosses a macro.
+Request, completion, configuration, error, scan and clock pins are on the west
+edge facing the band, and invalidation and acknowledgment pins on the east
+edge, on M4 and M6. The slice routes up to M6.
+
+The top places the one slice abstract four times: ``u_slice0`` and
+``u_slice1`` east of the spine in N, ``u_slice2`` and ``u_slice3`` west of it
+mirrored (MY), slices 0 and 2 at the spine end. Each side's two slices are
+stacked with a 12 um channel, the spine between them is 30 um wide, and the
+mesh pins stand 5 um beyond each outer edge. With the slice die above, the top
+die is 327 um by 489 um. Queue ``n`` is placed beside slice ``n``, and the
+APB block, reset synchronizers and adapter pins at the spine end. The top
+routes up to M7 and carries power on M8 and M9.
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 and M6 straps, and M5 straps over the macros
+that reach their M4 supply pins. The top has M7 straps over the slices that
+reach their M6 straps, and an M8 and M9 mesh. The 3% static drop is shared as
+1% in the slice and 2% at the top, at 4 mW a macro.
+
+Clock
+-----
+
+The slice's tree is built from the ``clk`` pin at the middle of the spine edge,
+with the macro clock pins hung on the register tree after it is built. At the
+top a trunk runs up the spine from the spine end, tapping each slice clock pin
+earlier than the top registers beside it by the slice's own insertion delay,
+which becomes a budget line once the slice has its tree. Neither tree is built
+yet.
