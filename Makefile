@@ -11,7 +11,7 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 # a stage with an output missing is built again
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
-.PHONY: all FORCE ci bench top-bench
+.PHONY: all FORCE ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place abstract check check-cases early clean-dir_slice
 .PHONY: top-synth top-floorplan top-place top-check top-check-cases top-early clean-siargaon_dir
 
@@ -220,10 +220,19 @@ top-bench:
 	signoff run signoff/siargaon_dir.toml -j $(THREADS) -D slice=$(S_ABSTRACT) --only lock,design,bench \
 	  --out $(BUILD)/signoff/siargaon_dir.bench
 
+# mutants of the RTL against the benches
+mutants:
+	signoff run signoff/dir_slice.toml -j $(THREADS) --only mutants \
+	  --out $(BUILD)/signoff/dir_slice.mutants
+
+top-mutants:
+	signoff run signoff/siargaon_dir.toml -j $(THREADS) -D slice=$(S_ABSTRACT) --only mutants \
+	  --out $(BUILD)/signoff/siargaon_dir.mutants
+
 # continuous integration
 # Every step runs and is counted. A step whose flow stage failed is counted as failed without
 # running it again.
-CI_STEPS := bench top-bench place check:place check-cases early:place top-place:place top-check:top-place \
+CI_STEPS := bench top-bench mutants:bench top-mutants:top-bench place check:place check-cases early:place top-place:place top-check:top-place \
 	top-check-cases top-early:top-place
 
 ci:
