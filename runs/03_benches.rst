@@ -28,4 +28,7 @@ The top's 1.60 came from a smoke run of its own, not the top bench. Both slice f
 Mutants at the slice: 25 of 30 caught over all modules (83.3%, bar 85%), with
 survivors in the ECC decoder's correction mask, the pin exclusion of a
 lookup's own entry, the wake by completion release and two reset stuck-at
-faults. They are listed as open.
+faults; the control-logic bar passed (7 minutes). At the top: 20 of 30 caught
+(66.7%), the control-logic bar passed, with survivors in the slices' ack
+table, ECC encoder and decoder and SRAM wrapper (25 minutes). Both are listed
+as open, and each survivor still needs a better test.
