@@ -28,7 +28,10 @@ The top's 1.60 came from a smoke run of its own, not the top bench. Both slice f
 Mutants at the slice: 25 of 30 caught over all modules (83.3%, bar 85%), with
 survivors in the ECC decoder's correction mask, the pin exclusion of a
 lookup's own entry, the wake by completion release and two reset stuck-at
-faults; the control-logic bar passed (7 minutes). At the top: 20 of 30 caught
+faults; the control-logic bar passed (7 minutes). Two new slice cases (an
+Evict's successor taking back the freed way, and a single-bit error in all 16
+words of a row at each data bit) then raised the slice to 28 of 30 (93.3%),
+with the last survivors in a syndrome constant and an entry's reset term. At the top: 20 of 30 caught
 (66.7%), the control-logic bar passed, with survivors in the slices' ack
-table, ECC encoder and decoder and SRAM wrapper (25 minutes). Both are listed
-as open, and each survivor still needs a better test.
+table, ECC encoder and decoder and SRAM wrapper (25 minutes). The top's score is listed
+as open, and each of its survivors still needs a better test.
