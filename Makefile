@@ -12,7 +12,7 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
 .PHONY: all FORCE ci bench top-bench mutants top-mutants
-.PHONY: synth floorplan place abstract check check-cases early clean-dir_slice
+.PHONY: synth floorplan place cts global-route route finish gds abstract check check-cases early clean-dir_slice
 .PHONY: top-synth top-floorplan top-place top-check top-check-cases top-early clean-siargaon_dir
 
 all: place check top-place top-check
@@ -34,11 +34,21 @@ S_PDN_KEY := $(call key,$(S_FLOORPLAN_KEY),$(S_FLOW) flow/dir_slice/pdn.tcl)
 S_GPL_KEY := $(call key,$(S_PDN_KEY),$(S_FLOW) flow/dir_slice/global_place.tcl)
 S_SCAN_KEY := $(call key,$(S_GPL_KEY),$(S_FLOW) flow/dir_slice/scan.tcl flow/scan_stitch.tcl)
 S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl flow/port_buffers.tcl)
-S_ABSTRACT_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
+S_CTS_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/cts.tcl)
+S_GRT_KEY := $(call key,$(S_CTS_KEY),$(S_FLOW) flow/dir_slice/global_route.tcl)
+S_ROUTE_KEY := $(call key,$(S_GRT_KEY),$(S_FLOW) flow/dir_slice/detail_route.tcl)
+S_FINISH_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/finish.tcl)
+S_GDS_KEY := $(call key,$(S_FINISH_KEY),scripts/def_to_gds.py)
+S_ABSTRACT_KEY := $(call key,$(S_FINISH_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
 
 synth: $(S_STAMPS)/1_synth.$(S_SYNTH_KEY)
 floorplan: $(S_STAMPS)/2_floorplan.$(S_FLOORPLAN_KEY)
 place: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
+cts: $(S_STAMPS)/7_cts.$(S_CTS_KEY)
+global-route: $(S_STAMPS)/8_global_route.$(S_GRT_KEY)
+route: $(S_STAMPS)/9_route.$(S_ROUTE_KEY)
+finish: $(S_STAMPS)/10_finish.$(S_FINISH_KEY)
+gds: $(S_STAMPS)/gds.$(S_GDS_KEY)
 abstract: $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY)
 
 $(S_STAMPS)/1_synth.$(S_SYNTH_KEY): $(call redo,$(S)/1_synth.v)
@@ -81,22 +91,57 @@ $(S_STAMPS)/6_place.$(S_PLACE_KEY): $(S_STAMPS)/5_scan.$(S_SCAN_KEY) $(call redo
 	  $(call layout,flow/dir_slice/detail_place.tcl,$(S_LOGS)/6_place.log)
 	touch $@
 
+# Hold is repaired at SS and FF together, with the clock tree built.
+$(S_STAMPS)/7_cts.$(S_CTS_KEY): $(S_STAMPS)/6_place.$(S_PLACE_KEY) $(call redo,$(S)/7_cts.odb)
+	rm -f $(S_STAMPS)/7_cts.*
+	CORNERS="SS FF" INPUT=$(S)/6_place.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/7_cts.odb \
+	  $(call layout,flow/dir_slice/cts.tcl,$(S_LOGS)/7_cts.log)
+	touch $@
+
+$(S_STAMPS)/8_global_route.$(S_GRT_KEY): $(S_STAMPS)/7_cts.$(S_CTS_KEY) $(call redo,$(S)/8_global_route.odb)
+	rm -f $(S_STAMPS)/8_global_route.*
+	CORNERS="SS FF" INPUT=$(S)/7_cts.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/8_global_route.odb \
+	  $(call layout,flow/dir_slice/global_route.tcl,$(S_LOGS)/8_global_route.log)
+	touch $@
+
+$(S_STAMPS)/9_route.$(S_ROUTE_KEY): $(S_STAMPS)/8_global_route.$(S_GRT_KEY) $(call redo,$(S)/9_route.odb)
+	rm -f $(S_STAMPS)/9_route.*
+	INPUT=$(S)/8_global_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/9_route.odb \
+	  $(call layout,flow/dir_slice/detail_route.tcl,$(S_LOGS)/9_route.log)
+	touch $@
+
+S_FINAL := $(S)/final.odb $(S)/final.def $(S)/final.v $(S)/final.spef
+
+$(S_STAMPS)/10_finish.$(S_FINISH_KEY): $(S_STAMPS)/9_route.$(S_ROUTE_KEY) $(call redo,$(S_FINAL))
+	rm -f $(S_STAMPS)/10_finish.*
+	INPUT=$(S)/9_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/final.odb \
+	  OUTPUT_DEF=$(S)/final.def OUTPUT_NETLIST=$(S)/final.v OUTPUT_SPEF=$(S)/final.spef \
+	  $(call layout,flow/dir_slice/finish.tcl,$(S_LOGS)/10_finish.log)
+	touch $@
+
+# the GDS is merged from the DEF and the cells' own layouts; the SRAM has none and stays empty
+$(S_STAMPS)/gds.$(S_GDS_KEY): $(S_STAMPS)/10_finish.$(S_FINISH_KEY) $(call redo,$(S)/final.gds)
+	rm -f $(S_STAMPS)/gds.*
+	python3 scripts/def_to_gds.py --def $(S)/final.def --out $(S)/final.gds --top dir_slice \
+	  --empty 'fakeram_*' > $(S_LOGS)/gds.log 2>&1 || { tail -n 20 $(S_LOGS)/gds.log; false; }
+	touch $@
+
 # hand-off views of the slice
 # The timing views are written from a copy of the constraints without the driving cell, which would
 # otherwise count into every arc, and each corner in a session of its own, so that no view takes
 # another corner's clock to output. The three sessions run side by side.
 S_VIEWS := $(S_ABSTRACT)/dir_slice.lef $(foreach corner,ss tt ff,$(S_ABSTRACT)/dir_slice_$(corner).lib)
 
-$(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/6_place.$(S_PLACE_KEY) $(call redo,$(S_VIEWS))
+$(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/10_finish.$(S_FINISH_KEY) $(call redo,$(S_VIEWS))
 	rm -f $(S_STAMPS)/abstract.* $(S_VIEWS)
 	mkdir -p $(S_ABSTRACT)
 	sed '/^[[:space:]]*set_driving_cell/d' $(S_SDC) > $(S_ABSTRACT)/views.sdc
 	! grep -q set_driving_cell $(S_ABSTRACT)/views.sdc
-	INPUT=$(S)/6_place.odb SDC=$(S_ABSTRACT)/views.sdc OUTPUT_LEF=$(S_ABSTRACT)/dir_slice.lef \
+	INPUT=$(S)/final.odb SDC=$(S_ABSTRACT)/views.sdc OUTPUT_LEF=$(S_ABSTRACT)/dir_slice.lef \
 	  $(call layout,flow/dir_slice/abstract.tcl,$(S_LOGS)/abstract_lef.log)
 	for corner in SS TT FF; do \
 	  lower=$$(tr A-Z a-z <<< $$corner); \
-	  ( INPUT_DEF=$(S)/6_place.def SDC=$(S_ABSTRACT)/views.sdc CORNER=$$corner \
+	  ( INPUT_DEF=$(S)/final.def INPUT_SPEF=$(S)/final.spef SDC=$(S_ABSTRACT)/views.sdc CORNER=$$corner \
 	    OUTPUT_LIB=$(S_ABSTRACT)/dir_slice_$$lower.lib \
 	    $(call timing_view,flow/dir_slice/timing_view.tcl,$(S_LOGS)/abstract_$$lower.log) ) & \
 	done; \

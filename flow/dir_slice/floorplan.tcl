@@ -58,8 +58,9 @@ foreach {pairs y} [list $north_pairs [expr {$core_top - $macro_height}] $south_p
       set name [dict get $macro_instances $kind$pair]
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "no macro $name" }
-      $inst setOrient $orient
-      $inst setLocation [expr {$x + $offset}] $y
+      # place_macro moves the macro to the nearest spot whose pins lie on their layer's tracks
+      place_macro -macro_name $name -orientation $orient \
+        -location [list [expr {double($x + $offset) / $dbu}] [expr {double($y) / $dbu}]]
       $inst setPlacementStatus FIRM
     }
     set x [expr {$x + $pair_width + $gap}]

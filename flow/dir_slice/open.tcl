@@ -8,8 +8,16 @@ if {[info exists from_db]} {
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef -library $lef }
 }
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [concat $libs($corner) $macro_libs] { read_liberty $lib }
+# one corner, or several for the stages that repair hold
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $libs($corner) $macro_libs] { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib [concat $libs($corners) $macro_libs] { read_liberty $lib }
+}
 if {![info exists from_db]} {
   read_verilog $::env(NETLIST)
   link_design $design

@@ -40,3 +40,24 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*_sync_reg[0]* *sync0*}
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_gate_master ICGx1
+
+# repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set min_clock_layer M3
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
+
+# finishing
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}
