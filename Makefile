@@ -13,7 +13,7 @@ redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
 .PHONY: all FORCE ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place cts global-route route finish gds abstract check check-cases early clean-dir_slice
-.PHONY: top-synth top-floorplan top-place top-check top-check-cases top-early clean-siargaon_dir
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
 
 all: place check top-place top-check
 
@@ -189,9 +189,20 @@ T_GPL_KEY := $(call key,$(T_PDN_KEY),$(T_FLOW) flow/siargaon_dir/global_place.tc
 T_SCAN_KEY := $(call key,$(T_GPL_KEY),$(T_FLOW) flow/siargaon_dir/scan.tcl flow/scan_stitch.tcl)
 T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place.tcl flow/port_buffers.tcl)
 
+T_CTS_KEY := $(call key,$(T_PLACE_KEY),$(T_FLOW) flow/siargaon_dir/cts.tcl)
+T_GRT_KEY := $(call key,$(T_CTS_KEY),$(T_FLOW) flow/siargaon_dir/global_route.tcl)
+T_ROUTE_KEY := $(call key,$(T_GRT_KEY),$(T_FLOW) flow/siargaon_dir/detail_route.tcl)
+T_FINISH_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl)
+T_GDS_KEY := $(call key,$(T_FINISH_KEY) $(S_GDS_KEY),scripts/def_to_gds.py)
+
 top-synth: $(T_STAMPS)/1_synth.$(T_SYNTH_KEY)
 top-floorplan: $(T_STAMPS)/2_floorplan.$(T_FLOORPLAN_KEY)
 top-place: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
+top-cts: $(T_STAMPS)/7_cts.$(T_CTS_KEY)
+top-global-route: $(T_STAMPS)/8_global_route.$(T_GRT_KEY)
+top-route: $(T_STAMPS)/9_route.$(T_ROUTE_KEY)
+top-finish: $(T_STAMPS)/10_finish.$(T_FINISH_KEY)
+top-gds: $(T_STAMPS)/gds.$(T_GDS_KEY)
 
 # the slice is a hardened block: its own file gives the ports and its abstract the timing
 $(T_STAMPS)/1_synth.$(T_SYNTH_KEY): $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY) $(call redo,$(T)/1_synth.v)
@@ -232,6 +243,40 @@ $(T_STAMPS)/6_place.$(T_PLACE_KEY): $(T_STAMPS)/5_scan.$(T_SCAN_KEY) $(call redo
 	$(T_SLICE) INPUT=$(T)/5_scan.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) \
 	  OUTPUT=$(T)/6_place.odb OUTPUT_DEF=$(T)/6_place.def \
 	  $(call layout,flow/siargaon_dir/detail_place.tcl,$(T_LOGS)/6_place.log)
+	touch $@
+
+$(T_STAMPS)/7_cts.$(T_CTS_KEY): $(T_STAMPS)/6_place.$(T_PLACE_KEY) $(call redo,$(T)/7_cts.odb)
+	rm -f $(T_STAMPS)/7_cts.*
+	$(T_SLICE) CORNERS="SS FF" INPUT=$(T)/6_place.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/7_cts.odb \
+	  $(call layout,flow/siargaon_dir/cts.tcl,$(T_LOGS)/7_cts.log)
+	touch $@
+
+$(T_STAMPS)/8_global_route.$(T_GRT_KEY): $(T_STAMPS)/7_cts.$(T_CTS_KEY) $(call redo,$(T)/8_global_route.odb)
+	rm -f $(T_STAMPS)/8_global_route.*
+	$(T_SLICE) CORNERS="SS FF" INPUT=$(T)/7_cts.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/8_global_route.odb \
+	  $(call layout,flow/siargaon_dir/global_route.tcl,$(T_LOGS)/8_global_route.log)
+	touch $@
+
+$(T_STAMPS)/9_route.$(T_ROUTE_KEY): $(T_STAMPS)/8_global_route.$(T_GRT_KEY) $(call redo,$(T)/9_route.odb)
+	rm -f $(T_STAMPS)/9_route.*
+	$(T_SLICE) INPUT=$(T)/8_global_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/9_route.odb \
+	  $(call layout,flow/siargaon_dir/detail_route.tcl,$(T_LOGS)/9_route.log)
+	touch $@
+
+T_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef
+
+$(T_STAMPS)/10_finish.$(T_FINISH_KEY): $(T_STAMPS)/9_route.$(T_ROUTE_KEY) $(call redo,$(T_FINAL))
+	rm -f $(T_STAMPS)/10_finish.*
+	$(T_SLICE) INPUT=$(T)/9_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/final.odb \
+	  OUTPUT_DEF=$(T)/final.def OUTPUT_NETLIST=$(T)/final.v OUTPUT_SPEF=$(T)/final.spef \
+	  $(call layout,flow/siargaon_dir/finish.tcl,$(T_LOGS)/10_finish.log)
+	touch $@
+
+$(T_STAMPS)/gds.$(T_GDS_KEY): $(T_STAMPS)/10_finish.$(T_FINISH_KEY) $(S_STAMPS)/gds.$(S_GDS_KEY) $(call redo,$(T)/final.gds)
+	rm -f $(T_STAMPS)/gds.*
+	python3 scripts/def_to_gds.py --def $(T)/final.def --out $(T)/final.gds --top siargaon_dir \
+	  --lef $(S_ABSTRACT)/dir_slice.lef --gds $(S)/final.gds \
+	  > $(T_LOGS)/gds.log 2>&1 || { tail -n 20 $(T_LOGS)/gds.log; false; }
 	touch $@
 
 # the placed top against the floorplan, scan and Vt targets

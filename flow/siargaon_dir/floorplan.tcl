@@ -97,7 +97,16 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $spine_end_pins \
   -region bottom:[expr {$spine_x - $spine_end_span}]-[expr {$spine_x + $spine_width + $spine_end_span}]
-place_pins -hor_layers {M4 M6} -ver_layers $spine_end_layers
+
+# The M2 to M7 via stacks of the supply straps stand on the bottom row's rail, so pins there
+# would be shorted to them: each M7 strap pair is kept clear of pins.
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set m7_offset [expr {($die_width - $m7_pair - floor(($die_width - $m7_pair) / $m7_pitch) * $m7_pitch) / 2}]
+set strap_clearances {}
+for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
+  lappend strap_clearances -exclude bottom:[expr {$x - $strap_pin_clearance}]-[expr {$x + $m7_pair + $strap_pin_clearance}]
+}
+place_pins -hor_layers {M4 M6} -ver_layers $spine_end_layers {*}$strap_clearances
 
 # rows, keep-outs and taps
 set halo_x [snap $macro_halo $site_width]

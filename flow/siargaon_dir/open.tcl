@@ -8,8 +8,18 @@ if {[info exists from_db]} {
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs [list $::env(SLICE_LEF)]] { read_lef -library $lef }
 }
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [concat $libs($corner) [list $::env(SLICE_LIB)]] { read_liberty $lib }
+# one corner, or several for the stages that repair hold, each with the slice view of its corner
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  set views [file dirname $::env(SLICE_LIB)]
+  foreach corner $corners {
+    set slice_lib $views/dir_slice_[string tolower $corner].lib
+    foreach lib [concat $libs($corner) [list $slice_lib]] { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib [concat $libs($corners) [list $::env(SLICE_LIB)]] { read_liberty $lib }
+}
 if {![info exists from_db]} {
   read_verilog $::env(NETLIST)
   link_design $design

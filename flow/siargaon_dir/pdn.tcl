@@ -12,9 +12,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the slices, get a VDD and a VSS strap.
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
-set m7_width 0.544
-set m7_spacing 0.6
-set m7_pitch 10.8
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set m7_offset [expr {($die_width - $m7_pair - floor(($die_width - $m7_pair) / $m7_pitch) * $m7_pitch) / 2}]
 

@@ -16,6 +16,12 @@ set tap_distance 25
 
 # pins
 set spine_end_layers {M3 M5}
+set strap_pin_clearance 0.3
+
+# supply straps over the slices
+set m7_width 0.544
+set m7_spacing 0.6
+set m7_pitch 10.8
 
 # layers
 set min_signal_layer M2
@@ -30,3 +36,23 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*.first_stage*}
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew 30
+
+# repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set min_clock_layer M3
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+
+# finishing
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}

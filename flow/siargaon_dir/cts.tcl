@@ -1,0 +1,36 @@
+set from_db $::env(INPUT)
+source [file dirname [info script]]/open.tcl
+set reports $::env(REPORTS)
+
+# The slice views carry the slices' own insertion delay, which the tree builder takes into account:
+# each slice clock pin is reached earlier than the top registers by that delay.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Scan enable and test mode are left free here, so that hold repair also covers the shift paths,
+# which the functional constraints would hold off.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency -include_internal_latency -clock clk
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_hold.rpt
+write_db $::env(OUTPUT)
