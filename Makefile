@@ -12,8 +12,8 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
 .PHONY: all FORCE ci bench top-bench mutants top-mutants
-.PHONY: synth floorplan place cts global-route route finish gds abstract check check-cases early clean-dir_slice
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
+.PHONY: synth floorplan place cts global-route route eco finish gds abstract check check-cases early clean-dir_slice
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
 
 all: place check top-place top-check
 
@@ -37,7 +37,8 @@ S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tc
 S_CTS_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/cts.tcl)
 S_GRT_KEY := $(call key,$(S_CTS_KEY),$(S_FLOW) flow/dir_slice/global_route.tcl)
 S_ROUTE_KEY := $(call key,$(S_GRT_KEY),$(S_FLOW) flow/dir_slice/detail_route.tcl)
-S_FINISH_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/finish.tcl)
+S_ECO_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/eco.tcl flow/eco_repair.tcl)
+S_FINISH_KEY := $(call key,$(S_ECO_KEY),$(S_FLOW) flow/dir_slice/finish.tcl)
 S_GDS_KEY := $(call key,$(S_FINISH_KEY),scripts/def_to_gds.py)
 S_ABSTRACT_KEY := $(call key,$(S_FINISH_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
 
@@ -47,7 +48,8 @@ place: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
 cts: $(S_STAMPS)/7_cts.$(S_CTS_KEY)
 global-route: $(S_STAMPS)/8_global_route.$(S_GRT_KEY)
 route: $(S_STAMPS)/9_route.$(S_ROUTE_KEY)
-finish: $(S_STAMPS)/10_finish.$(S_FINISH_KEY)
+eco: $(S_STAMPS)/10_eco.$(S_ECO_KEY)
+finish: $(S_STAMPS)/11_finish.$(S_FINISH_KEY)
 gds: $(S_STAMPS)/gds.$(S_GDS_KEY)
 abstract: $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY)
 
@@ -110,17 +112,24 @@ $(S_STAMPS)/9_route.$(S_ROUTE_KEY): $(S_STAMPS)/8_global_route.$(S_GRT_KEY) $(ca
 	  $(call layout,flow/dir_slice/detail_route.tcl,$(S_LOGS)/9_route.log)
 	touch $@
 
+# the last misses are repaired on the routed database, at SS and FF
+$(S_STAMPS)/10_eco.$(S_ECO_KEY): $(S_STAMPS)/9_route.$(S_ROUTE_KEY) $(call redo,$(S)/10_eco.odb)
+	rm -f $(S_STAMPS)/10_eco.*
+	CORNERS="SS FF" INPUT=$(S)/9_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/10_eco.odb \
+	  $(call layout,flow/dir_slice/eco.tcl,$(S_LOGS)/10_eco.log)
+	touch $@
+
 S_FINAL := $(S)/final.odb $(S)/final.def $(S)/final.v $(S)/final.spef
 
-$(S_STAMPS)/10_finish.$(S_FINISH_KEY): $(S_STAMPS)/9_route.$(S_ROUTE_KEY) $(call redo,$(S_FINAL))
-	rm -f $(S_STAMPS)/10_finish.*
-	INPUT=$(S)/9_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/final.odb \
+$(S_STAMPS)/11_finish.$(S_FINISH_KEY): $(S_STAMPS)/10_eco.$(S_ECO_KEY) $(call redo,$(S_FINAL))
+	rm -f $(S_STAMPS)/11_finish.*
+	INPUT=$(S)/10_eco.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/final.odb \
 	  OUTPUT_DEF=$(S)/final.def OUTPUT_NETLIST=$(S)/final.v OUTPUT_SPEF=$(S)/final.spef \
-	  $(call layout,flow/dir_slice/finish.tcl,$(S_LOGS)/10_finish.log)
+	  $(call layout,flow/dir_slice/finish.tcl,$(S_LOGS)/11_finish.log)
 	touch $@
 
 # the GDS is merged from the DEF and the cells' own layouts; the SRAM has none and stays empty
-$(S_STAMPS)/gds.$(S_GDS_KEY): $(S_STAMPS)/10_finish.$(S_FINISH_KEY) $(call redo,$(S)/final.gds)
+$(S_STAMPS)/gds.$(S_GDS_KEY): $(S_STAMPS)/11_finish.$(S_FINISH_KEY) $(call redo,$(S)/final.gds)
 	rm -f $(S_STAMPS)/gds.*
 	python3 scripts/def_to_gds.py --def $(S)/final.def --out $(S)/final.gds --top dir_slice \
 	  --empty 'fakeram_*' > $(S_LOGS)/gds.log 2>&1 || { tail -n 20 $(S_LOGS)/gds.log; false; }
@@ -132,7 +141,7 @@ $(S_STAMPS)/gds.$(S_GDS_KEY): $(S_STAMPS)/10_finish.$(S_FINISH_KEY) $(call redo,
 # another corner's clock to output. The three sessions run side by side.
 S_VIEWS := $(S_ABSTRACT)/dir_slice.lef $(foreach corner,ss tt ff,$(S_ABSTRACT)/dir_slice_$(corner).lib)
 
-$(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/10_finish.$(S_FINISH_KEY) $(call redo,$(S_VIEWS))
+$(S_STAMPS)/abstract.$(S_ABSTRACT_KEY): $(S_STAMPS)/11_finish.$(S_FINISH_KEY) $(call redo,$(S_VIEWS))
 	rm -f $(S_STAMPS)/abstract.* $(S_VIEWS)
 	mkdir -p $(S_ABSTRACT)
 	sed '/^[[:space:]]*set_driving_cell/d' $(S_SDC) > $(S_ABSTRACT)/views.sdc
@@ -157,6 +166,15 @@ check: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
 	$(call check,scripts/check_floorplan.tcl,$(S_LOGS)/check_floorplan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
 	$(call check,scripts/check_scan.tcl,$(S_LOGS)/check_scan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
 
+# the routed slice in both modes: constraints, placement, supplies, wiring, router rules and slack
+S_ROUTED_ARGS = dir_slice $(S)/final.odb $(S)/final.spef constraints/dir_slice/$(1).sdc $(1) signoff/pending \
+	"$(S_REPORTS)/route_drc.rpt $(S_REPORTS)/eco_drc.rpt" {}
+
+routed-check: $(S_STAMPS)/11_finish.$(S_FINISH_KEY)
+	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_func.log,$(call S_ROUTED_ARGS,func))
+	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_shift.log,$(call S_ROUTED_ARGS,shift))
+	$(call unmatched,$(S_LOGS)/check_routed_func.log $(S_LOGS)/check_routed_shift.log)
+
 # each check rejects its bad input
 check-cases:
 	@mkdir -p $(S_LOGS)
@@ -164,6 +182,9 @@ check-cases:
 	$(call check_fails,scripts/slvt_share.tcl,$(S_LOGS)/case_slvt_share.log,tests/cases/dir_slice_bad_floorplan.def 28)
 	$(call check_fails,scripts/check_floorplan.tcl,$(S_LOGS)/case_floorplan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
 	$(call check_fails,scripts/check_scan.tcl,$(S_LOGS)/case_scan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
+	$(call check_fails,scripts/check_routed.tcl,$(S_LOGS)/case_routed_period.log,dir_slice $(S)/final.odb $(S)/final.spef tests/cases/dir_slice_short_period.sdc func tests/cases/empty_pending $(S_REPORTS)/eco_drc.rpt {})
+	$(call check_fails,scripts/check_routed.tcl,$(S_LOGS)/case_routed_unrouted.log,dir_slice $(S)/8_global_route.odb $(S)/final.spef constraints/dir_slice/func.sdc func signoff/pending $(S_REPORTS)/eco_drc.rpt {})
+	! { $(call unmatched,$(S_LOGS)/case_routed_period.log); }
 
 early: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
 	signoff run signoff/dir_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dir_slice.early --early $(S)/6_place.def
@@ -192,7 +213,8 @@ T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place
 T_CTS_KEY := $(call key,$(T_PLACE_KEY),$(T_FLOW) flow/siargaon_dir/cts.tcl)
 T_GRT_KEY := $(call key,$(T_CTS_KEY),$(T_FLOW) flow/siargaon_dir/global_route.tcl)
 T_ROUTE_KEY := $(call key,$(T_GRT_KEY),$(T_FLOW) flow/siargaon_dir/detail_route.tcl)
-T_FINISH_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl)
+T_ECO_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/eco.tcl flow/eco_repair.tcl)
+T_FINISH_KEY := $(call key,$(T_ECO_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl)
 T_GDS_KEY := $(call key,$(T_FINISH_KEY) $(S_GDS_KEY),scripts/def_to_gds.py)
 
 top-synth: $(T_STAMPS)/1_synth.$(T_SYNTH_KEY)
@@ -201,7 +223,8 @@ top-place: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
 top-cts: $(T_STAMPS)/7_cts.$(T_CTS_KEY)
 top-global-route: $(T_STAMPS)/8_global_route.$(T_GRT_KEY)
 top-route: $(T_STAMPS)/9_route.$(T_ROUTE_KEY)
-top-finish: $(T_STAMPS)/10_finish.$(T_FINISH_KEY)
+top-eco: $(T_STAMPS)/10_eco.$(T_ECO_KEY)
+top-finish: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 top-gds: $(T_STAMPS)/gds.$(T_GDS_KEY)
 
 # the slice is a hardened block: its own file gives the ports and its abstract the timing
@@ -263,16 +286,23 @@ $(T_STAMPS)/9_route.$(T_ROUTE_KEY): $(T_STAMPS)/8_global_route.$(T_GRT_KEY) $(ca
 	  $(call layout,flow/siargaon_dir/detail_route.tcl,$(T_LOGS)/9_route.log)
 	touch $@
 
-T_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef
-
-$(T_STAMPS)/10_finish.$(T_FINISH_KEY): $(T_STAMPS)/9_route.$(T_ROUTE_KEY) $(call redo,$(T_FINAL))
-	rm -f $(T_STAMPS)/10_finish.*
-	$(T_SLICE) INPUT=$(T)/9_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/final.odb \
-	  OUTPUT_DEF=$(T)/final.def OUTPUT_NETLIST=$(T)/final.v OUTPUT_SPEF=$(T)/final.spef \
-	  $(call layout,flow/siargaon_dir/finish.tcl,$(T_LOGS)/10_finish.log)
+# the last misses are repaired on the routed database, at SS and FF
+$(T_STAMPS)/10_eco.$(T_ECO_KEY): $(T_STAMPS)/9_route.$(T_ROUTE_KEY) $(call redo,$(T)/10_eco.odb)
+	rm -f $(T_STAMPS)/10_eco.*
+	$(T_SLICE) CORNERS="SS FF" INPUT=$(T)/9_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/10_eco.odb \
+	  $(call layout,flow/siargaon_dir/eco.tcl,$(T_LOGS)/10_eco.log)
 	touch $@
 
-$(T_STAMPS)/gds.$(T_GDS_KEY): $(T_STAMPS)/10_finish.$(T_FINISH_KEY) $(S_STAMPS)/gds.$(S_GDS_KEY) $(call redo,$(T)/final.gds)
+T_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef
+
+$(T_STAMPS)/11_finish.$(T_FINISH_KEY): $(T_STAMPS)/10_eco.$(T_ECO_KEY) $(call redo,$(T_FINAL))
+	rm -f $(T_STAMPS)/11_finish.*
+	$(T_SLICE) INPUT=$(T)/10_eco.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/final.odb \
+	  OUTPUT_DEF=$(T)/final.def OUTPUT_NETLIST=$(T)/final.v OUTPUT_SPEF=$(T)/final.spef \
+	  $(call layout,flow/siargaon_dir/finish.tcl,$(T_LOGS)/11_finish.log)
+	touch $@
+
+$(T_STAMPS)/gds.$(T_GDS_KEY): $(T_STAMPS)/11_finish.$(T_FINISH_KEY) $(S_STAMPS)/gds.$(S_GDS_KEY) $(call redo,$(T)/final.gds)
 	rm -f $(T_STAMPS)/gds.*
 	python3 scripts/def_to_gds.py --def $(T)/final.def --out $(T)/final.gds --top siargaon_dir \
 	  --lef $(S_ABSTRACT)/dir_slice.lef --gds $(S)/final.gds \

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# test muxes select the functional paths
+# test mode is off; the top passes it to the slices and nothing in the top reads it
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers, loads and derates

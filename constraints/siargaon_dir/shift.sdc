@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # scan chains shift in this mode
 set_case_analysis 1 [get_ports scan_en]
-# test muxes select the scan paths
+# test mode is on; the top passes it to the slices and nothing in the top reads it
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers, loads and derates

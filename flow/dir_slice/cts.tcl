@@ -61,10 +61,14 @@ proc nearest_leaf_net {iterm} {
   return $best
 }
 
+# A buffer of its own keeps the SRAM's clock pin off the leaf net, whose slew it would spoil.
 foreach iterm $sram_clock_pins {
   set net [nearest_leaf_net $iterm]
   $iterm connect $net
-  puts "[[$iterm getInst] getName]/clk on [$net getName], ungated"
+  set macro [[$iterm getInst] getName]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $macro/clk] \
+    -buffer_name ${macro}_clock_buffer -net_name ${macro}_clock
+  puts "$macro/clk on [$net getName], ungated, through its own buffer"
 }
 
 # port budgets against the built tree

@@ -47,6 +47,7 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_gate_master ICGx1
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
 
 # repair, in ps
 set setup_margin 10
@@ -61,3 +62,7 @@ set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# repair on the routed database, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5

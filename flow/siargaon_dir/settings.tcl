@@ -44,7 +44,7 @@ set clock_cluster_size 24
 set clock_max_skew 30
 
 # repair, in ps
-set setup_margin 10
+set setup_margin 50
 set hold_margin 10
 
 # routing
@@ -56,3 +56,7 @@ set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# repair on the routed database, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5

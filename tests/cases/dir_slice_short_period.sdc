@@ -1,0 +1,43 @@
+set period 500
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan is held off in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# port electricals
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# spine edge
+set spine_inputs [get_ports {req_valid req_flit[*] cpl_credit cfg_* rst_n scan_in[*]}]
+set spine_outputs [get_ports {req_credit cpl_valid cpl_flit[*] err_* scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $period}] $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# outer edge
+set outer_inputs [get_ports {inv_credit[*] ack_valid ack_msg[*]}]
+set outer_outputs [get_ports {inv_valid[*] inv_flit_b*}]
+set_input_delay {*}$outside -max 500 $outer_inputs
+set_input_delay {*}$outside -min 0 $outer_inputs
+set_output_delay {*}$outside -max 500 $outer_outputs
+set_output_delay {*}$outside -min 0 $outer_outputs
+
+# a port that the slice does not have
+set_input_delay -clock clk -max 100 [get_ports req_flit_spare]
