@@ -26,3 +26,6 @@ check = CHECK_ARGS="$(3)" laypnr -threads 1 -no_splash -exit $(1) > $(2) 2>&1; \
 check_fails = CHECK_ARGS="$(3)" laypnr -threads 1 -no_splash -exit $(1) > $(2) 2>&1 \
 	&& { echo "$(1) passed the bad input $(3)"; false; } \
 	|| { grep -q '^FAIL' $(2) && echo "$(1) rejects $(firstword $(3))"; }
+
+# $(call unmatched,logs): a constraint that names nothing, or an exception left empty, in a check's log
+unmatched = ! grep -H -E 'STA-[0-9]+\].*( not found\.|does nothing)' $(1)

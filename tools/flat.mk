@@ -1,0 +1,14 @@
+# $(call flat_timer,log,label): one session of scripts/flat_timing.tcl, its inputs passed by environment
+# A session that stops on an error without a FAIL line of its own gets one here.
+flat_timer = laypnr -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(1) 2>&1; \
+	status=$$?; sed -n "s/^\(CHECK pass\|FAIL\): /\1: $(2): /p" $(1); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then \
+	  echo "FAIL: $(2): the session stopped on an error, see $(1)"; grep -m 5 -i 'error' $(1); fi; \
+	exit $$status
+
+# $(call flat_timer_open,log,label): the same session in OpenROAD's own timer, to compare figures
+flat_timer_open = sta -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(1) 2>&1; \
+	status=$$?; sed -n "s/^\(CHECK pass\|FAIL\): /\1: $(2): /p" $(1); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then \
+	  echo "FAIL: $(2): the session stopped on an error, see $(1)"; grep -m 5 -i 'error' $(1); fi; \
+	exit $$status
