@@ -13,6 +13,7 @@ redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
 .PHONY: all FORCE ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place cts global-route route eco finish gds abstract check check-cases early clean-dir_slice
+.PHONY: routed-check top-routed-check
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
 
 all: place check top-place top-check
@@ -315,6 +316,15 @@ top-check: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
 	$(call check,scripts/slvt_share.tcl,$(T_LOGS)/check_slvt_share.log,$(T)/6_place.odb 28)
 	$(call check,scripts/check_scan.tcl,$(T_LOGS)/check_scan.log,$(T)/6_place.odb flow/siargaon_dir/settings.tcl)
 
+# the routed top in both modes, with the slice views of each corner
+T_ROUTED_ARGS = siargaon_dir $(T)/final.odb $(T)/final.spef constraints/siargaon_dir/$(1).sdc $(1) signoff/pending \
+	"$(T_REPORTS)/route_drc.rpt $(T_REPORTS)/eco_drc.rpt" $(S_ABSTRACT)/dir_slice_CORNER.lib
+
+top-routed-check: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
+	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_func.log,$(call T_ROUTED_ARGS,func))
+	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_shift.log,$(call T_ROUTED_ARGS,shift))
+	$(call unmatched,$(T_LOGS)/check_routed_func.log $(T_LOGS)/check_routed_shift.log)
+
 # the channel measurement must refuse a floorplan with a wide channel, a turned slice and a stray mesh pin
 top-check-cases:
 	@mkdir -p $(T_REPORTS)
@@ -352,8 +362,12 @@ top-mutants:
 # continuous integration
 # Every step runs and is counted. A step whose flow stage failed is counted as failed without
 # running it again.
-CI_STEPS := bench top-bench mutants:bench top-mutants:top-bench place check:place check-cases early:place top-place:place top-check:top-place \
-	top-check-cases top-early:top-place
+CI_STEPS := bench top-bench coverage top-coverage mutants:bench top-mutants:top-bench \
+	place check:place early:place gds routed-check:gds check-cases:gds abstract:gds \
+	top-place:abstract top-check:top-place top-check-cases top-early:top-place \
+	top-gds:top-place top-routed-check:top-gds \
+	scan-sim:gds reset-sim:gds top-scan-sim:top-gds top-reset-sim:top-gds netsim-cases:top-gds \
+	equiv:gds top-equiv:top-gds equiv-cases:top-gds flat-timing:top-gds
 
 ci:
 	@passed=0; failed=0; broken=" "; \
@@ -369,3 +383,5 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include mk/coverage.mk mk/netsim.mk mk/equiv.mk mk/flat.mk
