@@ -3,6 +3,7 @@ include model/model.mk
 
 SHELL := /bin/bash
 BUILD ?= build
+SIGNOFF_JOBS ?= 4
 
 # Each stage is keyed by the content of its inputs and by the key of the stage before it, so make
 # restarts from the first stage whose inputs changed, whatever the files' dates.
@@ -11,12 +12,12 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 # a stage with an output missing is built again
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
-.PHONY: all FORCE ci bench top-bench mutants top-mutants
+.PHONY: all FORCE signoff ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place cts global-route route eco finish gds abstract check check-cases early clean-dir_slice
 .PHONY: routed-check top-routed-check
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
 
-all: place check top-place top-check
+all: abstract top-gds
 
 # dir_slice
 
@@ -169,7 +170,7 @@ check: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
 
 # the routed slice in both modes: constraints, placement, supplies, wiring, router rules and slack
 S_ROUTED_ARGS = dir_slice $(S)/final.odb $(S)/final.spef constraints/dir_slice/$(1).sdc $(1) signoff/pending \
-	"$(S_REPORTS)/route_drc.rpt $(S_REPORTS)/eco_drc.rpt" {}
+	{$(S_REPORTS)/route_drc.rpt $(S_REPORTS)/eco_drc.rpt} {}
 
 routed-check: $(S_STAMPS)/11_finish.$(S_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_func.log,$(call S_ROUTED_ARGS,func))
@@ -318,7 +319,7 @@ top-check: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
 
 # the routed top in both modes, with the slice views of each corner
 T_ROUTED_ARGS = siargaon_dir $(T)/final.odb $(T)/final.spef constraints/siargaon_dir/$(1).sdc $(1) signoff/pending \
-	"$(T_REPORTS)/route_drc.rpt $(T_REPORTS)/eco_drc.rpt" $(S_ABSTRACT)/dir_slice_CORNER.lib
+	{$(T_REPORTS)/route_drc.rpt $(T_REPORTS)/eco_drc.rpt} $(S_ABSTRACT)/dir_slice_CORNER.lib
 
 top-routed-check: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_func.log,$(call T_ROUTED_ARGS,func))
@@ -358,6 +359,15 @@ mutants:
 top-mutants:
 	signoff run signoff/siargaon_dir.toml -j $(THREADS) -D slice=$(S_ABSTRACT) --only mutants \
 	  --out $(BUILD)/signoff/siargaon_dir.mutants
+
+# both levels to GDS, the project's own checks, then a whole sign-off run of each level in turn
+SIGNOFF_OWN := check routed-check top-check top-routed-check scan-sim top-scan-sim reset-sim top-reset-sim \
+	equiv top-equiv flat-timing
+
+signoff: abstract top-gds
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN)
+	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice
+	signoff run signoff/siargaon_dir.toml -j $(SIGNOFF_JOBS) -D slice=$(S_ABSTRACT) --out $(BUILD)/signoff/siargaon_dir
 
 # continuous integration
 # Every step runs and is counted. A step whose flow stage failed is counted as failed without

@@ -8,9 +8,10 @@ slice must fit its own part into the rest, less the 25 ps setup uncertainty.
 Port delays count from the mean clock arrival at the slice's registers, so a
 budget holds whatever the slice's insertion delay is.
 
-These are the first budgets. They are revised once, from the first flat timing
-run, as the document "Siargaon-DIR: implementation requirements" asks, and
-are then frozen.
+The budgets below are the final ones. They were revised once, from the first
+flat timing run, as the document "Siargaon-DIR: implementation requirements"
+asks, and are now frozen. The revision is described at the end of this
+document.
 
 Functional mode
 ---------------
@@ -25,9 +26,10 @@ ports                                           edge     direction  outside (ps)
 ``req_valid``, ``req_flit``, ``cpl_credit``,    spine    in         340.4 (40%)  485.6
 ``cfg_*``, ``rst_n``, ``scan_in``
 ``req_credit``, ``cpl_valid``, ``cpl_flit``,    spine    out        425.5 (50%)  400.5
-``err_*``, ``scan_out``
+``err_*``
+``scan_out``                                    spine    out        468.1 (55%)  357.9
 ``ack_valid``, ``ack_msg``, ``inv_credit``      outer    in         500          326
-``inv_valid``, ``inv_flit_b0`` .. ``b3``        outer    out        500          326
+``inv_valid``, ``inv_flit_b0`` .. ``b3``        outer    out        545          281
 =============================================== ======== ========== ============ ============
 
 The inside figure is 851 ps less the outside share and the 25 ps uncertainty.
@@ -38,7 +40,7 @@ document "Siargaon-DIR architecture", section "Budgets". On the
 outer edge, 500 ps is the mesh's 425 ps input and output delay, given in the
 document "Siargaon-DIR: implementation requirements", section "Targets", plus
 75 ps for the top's buffer and the 5 um of wire between the slice pin and the
-mesh pin.
+mesh pin. The outputs take 545 ps since the rebudget.
 
 The minimum delay of every port is 0. The top taps each slice's clock pin
 earlier by the slice's insertion delay, so the registers on both sides of a
@@ -48,7 +50,8 @@ Scan shift mode
 ---------------
 
 The period is 5 ns. The spine-edge shares stay as above (2000 ps in, 2500 ps
-out), and the outer edge keeps 500 ps. The scan ports carry the chains.
+out), ``scan_out`` takes 50% (2500 ps), and the outer edge keeps 500 ps in and
+545 ps out. The scan ports carry the chains.
 ``scan_en`` and ``test_mode`` are held at 1.
 
 Port electricals and derates
@@ -96,3 +99,22 @@ ports                             clock     direction outside (ps)
 The scan ports carry no traffic in the functional mode. They keep the share
 that they have in shift mode, so that their paths are timed in both modes. In
 shift mode every functional port also takes 40% of the 5 ns period.
+
+Rebudget
+--------
+
+The first flat timing run on the routed levels (run 06) timed every slice port
+in each of the four instances. Two groups of ports missed in the functional
+mode at SS:
+
+- the outer outputs of ``u_slice0`` and ``u_slice1``, by up to 31.2 ps
+  (``u_slice1`` ``inv_flit_b3[51]``). The top's buffer and wire from the slice
+  pin to the mesh pin took about 120 ps on the east side, not the 75 ps of the
+  first budget.
+- ``scan_out[6]`` of ``u_slice3``, by 33.6 ps, on its way along the spine to
+  the top's scan port.
+
+The outer outputs therefore go from 500 ps to 545 ps outside, and ``scan_out``
+from 50% to 55% of the period in the functional mode. No port had less than
+3 ps of hold slack at FF, so the minimum delays stay at 0. The tables of flat
+slack before and after the rebudget stand in run 06.

@@ -26,10 +26,42 @@ read_spef $spef
 set block [ord::get_db_block]
 
 # constraints
+# An input that nothing reads and a register input tied to a constant have no path to time, and a
+# pin that a set_max_delay bounds (the reset synchronizers' first stages) has a slack: none of
+# these is counted as unconstrained.
+proc untimed_by_nature {item} {
+  set port [get_ports -quiet $item]
+  if {[llength $port] && [get_property $port direction] eq "input"} {
+    set net [[ord::get_db_block] findNet $item]
+    return [expr {$net eq "NULL" || [$net getITermCount] == 0}]
+  }
+  set pin [get_pins -quiet $item]
+  if {![llength $pin]} { return 0 }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && abs($slack) < 1e6} { return 1 }
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
-set problems [regexp -all -line {^Warning} $text]
-result [expr {$problems == 0}] "$name $mode: check_setup finds $problems kinds of unconstrained or unclocked items"
-if {$problems} { puts $text }
+set problems 0
+set excused 0
+set heading ""
+foreach line [split $text "\n"] {
+  if {[string match Warning* $line]} {
+    set heading $line
+  } elseif {[regexp {^\s+(\S+)$} $line -> item] && [string match "*unconstrained endpoints*" $heading]} {
+    if {[untimed_by_nature $item]} { incr excused } else { incr problems; puts "unconstrained: $item" }
+  } elseif {[string match Warning* $heading] && ![string match "*unconstrained endpoints*" $heading]} {
+    incr problems
+    puts "check_setup: $heading"
+    set heading ""
+  }
+}
+result [expr {$problems == 0}] "$name $mode: $problems unconstrained or unclocked items ($excused unread inputs, constant register inputs and max-delay endpoints left out)"
 
 # placement and supplies
 set illegal [catch {check_placement -verbose} message]

@@ -20,7 +20,18 @@ name = ["req_valid", "req_flit*", "cfg_*", "rst_n", "cpl_credit", "scan_in*"]
 input_pct = [0, 40]
 
 [[timing.port]]
-name = ["req_credit", "cpl_valid", "cpl_flit*", "err_*", "scan_out*"]
+name = ["req_credit", "cpl_valid", "cpl_flit*", "err_*"]
+output_pct = [0, 50]
+
+# rebudgeted from the first flat timing run
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
 output_pct = [0, 50]
 
 # outer edge: the mesh's 425 ps plus the top's buffer and wire
@@ -30,7 +41,7 @@ input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["inv_valid*", "inv_flit_b*"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.545]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -25,16 +25,23 @@ set outside [at_mean_arrival clk]
 
 # spine edge
 set spine_inputs [get_ports {req_valid req_flit[*] cpl_credit cfg_* rst_n scan_in[*]}]
-set spine_outputs [get_ports {req_credit cpl_valid cpl_flit[*] err_* scan_out[*]}]
+set spine_outputs [get_ports {req_credit cpl_valid cpl_flit[*] err_*}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Rebudgeted from the first flat timing run, where u_slice3's scan_out[6] missed by 34 ps on its
+# way along the spine to the top's scan port.
+set_output_delay {*}$outside -max [expr {0.55 * $period}] [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # outer edge
 set outer_inputs [get_ports {inv_credit[*] ack_valid ack_msg[*]}]
 set outer_outputs [get_ports {inv_valid[*] inv_flit_b*}]
 set_input_delay {*}$outside -max 500 $outer_inputs
 set_input_delay {*}$outside -min 0 $outer_inputs
-set_output_delay {*}$outside -max 500 $outer_outputs
+# Rebudgeted from the first flat timing run, where the outer outputs of u_slice0 and u_slice1
+# missed by up to 31 ps: the top's buffer and wire to the mesh pin take 120 ps, not 75.
+set_output_delay {*}$outside -max 545 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs

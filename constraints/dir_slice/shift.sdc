@@ -40,5 +40,7 @@ set outer_inputs [get_ports {inv_credit[*] ack_valid ack_msg[*]}]
 set outer_outputs [get_ports {inv_valid[*] inv_flit_b*}]
 set_input_delay {*}$outside -max 500 $outer_inputs
 set_input_delay {*}$outside -min 0 $outer_inputs
-set_output_delay {*}$outside -max 500 $outer_outputs
+# Rebudgeted from the first flat timing run, where the outer outputs of u_slice0 and u_slice1
+# missed by up to 31 ps: the top's buffer and wire to the mesh pin take 120 ps, not 75.
+set_output_delay {*}$outside -max 545 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs
