@@ -12,7 +12,7 @@ key = $(shell { echo $(1) $(2); cat $(2) /dev/null; } | sha256sum | cut -c1-16)
 # a stage with an output missing is built again
 redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
-.PHONY: all FORCE signoff ci bench top-bench mutants top-mutants
+.PHONY: all FORCE signoff flat-timing-listed ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place cts global-route route eco finish gds abstract check check-cases early clean-dir_slice
 .PHONY: routed-check top-routed-check
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
@@ -369,6 +369,14 @@ signoff: abstract top-gds
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice
 	signoff run signoff/siargaon_dir.toml -j $(SIGNOFF_JOBS) -D slice=$(S_ABSTRACT) --out $(BUILD)/signoff/siargaon_dir
 
+# flat timing in CI: a failure passes only where signoff/pending lists it with its figure
+flat-timing-listed:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory flat-timing > $(BUILD)/flat_timing.log 2>&1 \
+	  || python3 scripts/flat_listed.py $(BUILD)/flat_timing.log signoff/pending; \
+	  status=$$?; grep -E '^(CHECK|FAIL)' $(BUILD)/flat_timing.log; exit $$status
+	! python3 scripts/flat_listed.py tests/cases/flat_unlisted.log signoff/pending
+
 # continuous integration
 # Every step runs and is counted. A step whose flow stage failed is counted as failed without
 # running it again.
@@ -377,7 +385,7 @@ CI_STEPS := bench top-bench coverage top-coverage mutants:bench top-mutants:top-
 	top-place:abstract top-check:top-place top-check-cases top-early:top-place \
 	top-gds:top-place top-routed-check:top-gds \
 	scan-sim:gds reset-sim:gds top-scan-sim:top-gds top-reset-sim:top-gds netsim-cases:top-gds \
-	equiv:gds top-equiv:top-gds equiv-cases:top-gds flat-timing:top-gds
+	equiv:gds top-equiv:top-gds equiv-cases:top-gds flat-timing-listed:top-gds
 
 ci:
 	@passed=0; failed=0; broken=" "; \

@@ -186,8 +186,9 @@ foreach side {max min} {
 close $violators
 
 # unconstrained endpoints
-# The layout tool also lists top input ports that drive nothing, which end no path, so those are
-# counted apart.
+# The layout tool also lists top input ports that drive nothing, which end no path, and register
+# inputs that a set_max_delay bounds (the reset synchronizers' first stages), so those are counted
+# apart.
 check_setup -verbose > $reports/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set file [open $reports/unconstrained.rpt]
@@ -196,6 +197,7 @@ close $file
 set listed ""
 set unconstrained {}
 set dangling {}
+set bounded {}
 foreach line $lines {
   if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> listed]} continue
   set name [string trim $line]
@@ -204,13 +206,17 @@ foreach line $lines {
   set pin [sta::find_pin $name]
   if {$pin ne "NULL" && $pin ne "" && [$pin is_top_level_port] && [get_property $pin direction] eq "input" && ![loads $pin]} {
     lappend dangling $name
+  } elseif {$pin ne "NULL" && $pin ne "" && [string is double -strict [set slack [get_property $pin slack_max]]] && abs($slack) < 1e6} {
+    lappend bounded $name
   } else {
     lappend unconstrained $name
   }
 }
-if {$listed ne "" && $listed != [llength $unconstrained] + [llength $dangling]} {
-  stop "unconstrained endpoint report counts $listed but lists [expr {[llength $unconstrained] + [llength $dangling]}]"
+set counted [expr {[llength $unconstrained] + [llength $dangling] + [llength $bounded]}]
+if {$listed ne "" && $listed != $counted} {
+  stop "unconstrained endpoint report counts $listed but lists $counted"
 }
+figure max_delay_endpoints_listed_as_unconstrained [llength $bounded]
 figure unconstrained_endpoints [llength $unconstrained]
 figure unloaded_inputs_listed_as_endpoints [llength $dangling]
 result [expr {[llength $unconstrained] == 0}] "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 3]"
@@ -220,17 +226,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 figure max_slew_violations [sta::max_slew_violation_count]
 figure max_capacitance_violations [sta::max_capacitance_violation_count]
 figure max_fanout_violations [sta::max_fanout_violation_count]
-
-# worst endpoint inside each slice instance, and in the top's own logic and output ports
-foreach slice $slices {
-  set cells [get_cells $slice/*]
-  figure setup_wns_$slice [worst_to $cells max]
-  figure hold_wns_$slice [worst_to $cells min]
-}
-set own {}
-foreach cell [get_cells *] { if {[get_full_name $cell] ni $slices} { lappend own $cell } }
-figure setup_wns_top [worst_to [concat $own [all_outputs]] max]
-figure hold_wns_top [worst_to [concat $own [all_outputs]] min]
 
 # slack through each slice pin
 # A hierarchical pin has no timing node of its own. Every path through an input pin ends at a leaf
@@ -265,6 +260,17 @@ foreach slice $slices {
   }
 }
 close $ports
+
+# worst endpoint inside each slice instance, and in the top's own logic and output ports
+foreach slice $slices {
+  set cells [get_cells $slice/*]
+  figure setup_wns_$slice [worst_to $cells max]
+  figure hold_wns_$slice [worst_to $cells min]
+}
+set own {}
+foreach cell [get_cells *] { if {[get_full_name $cell] ni $slices} { lappend own $cell } }
+figure setup_wns_top [worst_to [concat $own [all_outputs]] max]
+figure hold_wns_top [worst_to [concat $own [all_outputs]] min]
 
 close $summary
 exit [expr {$failures > 0}]

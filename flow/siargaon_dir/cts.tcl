@@ -2,6 +2,28 @@ set from_db $::env(INPUT)
 source [file dirname [info script]]/open.tcl
 set reports $::env(REPORTS)
 
+# A mesh port passes exactly one top cell, its port buffer, on its way to its slice. Hold repair,
+# which counts from the top registers' mean clock, padded some of these paths with eight buffers.
+set block [ord::get_db_block]
+set mesh_nets 0
+foreach slice $slice_instances {
+  foreach iterm [[$block findInst $slice] getITerms] {
+    if {![string match {inv_*} [[$iterm getMTerm] getName]] && ![string match {ack_*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach neighbour [$net getITerms] {
+      set inst [$neighbour getInst]
+      if {$inst eq [$iterm getInst]} continue
+      foreach far [$inst getITerms] {
+        if {[$far getNet] ne "NULL" && [[$far getNet] getBTermCount] > 0} { [$far getNet] setDoNotTouch 1 }
+      }
+    }
+    $net setDoNotTouch 1
+    incr mesh_nets
+  }
+}
+puts "mesh nets held as they are: $mesh_nets"
+
 # The slice views carry the slices' own insertion delay, which the tree builder takes into account:
 # each slice clock pin is reached earlier than the top registers by that delay.
 set_wire_rc -clock -layer M5
