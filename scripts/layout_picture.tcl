@@ -8,7 +8,7 @@ foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) :
 }
 read_def $::env(DEF)
 
-# placement view: cells and macros, no supply wires
+# cells, macros and signal wires, no supply wires
 save_image -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
