@@ -41,6 +41,21 @@ lib = { slow = "$slice/dir_slice_ss.lib", typical = "$slice/dir_slice_tt.lib", f
 name = "fakeram_256x128"
 model = ["tb/dir_sram_fault.sv", "model/fakeram_256x128.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["d2d_req0_flit[54]", "d2d_req0_flit[55]", "d2d_req0_flit[56]", "d2d_req0_flit[57]", "d2d_req0_flit[58]", "d2d_req0_flit[59]", "d2d_req0_flit[60]", "d2d_req0_flit[61]", "d2d_req0_flit[62]", "d2d_req0_flit[63]", "d2d_req0_flit[64]", "d2d_req0_flit[65]", "d2d_req0_flit[66]", "d2d_req0_flit[67]", "d2d_req0_flit[68]", "d2d_req0_flit[69]", "d2d_req0_flit[70]", "d2d_req0_flit[71]", "d2d_req0_flit[72]", "d2d_req0_flit[73]", "d2d_req0_flit[74]", "d2d_req0_flit[75]", "d2d_req0_flit[76]", "d2d_req0_flit[77]", "d2d_req0_flit[78]", "d2d_req0_flit[79]", "d2d_req0_flit[80]", "d2d_req0_flit[81]", "d2d_req0_flit[82]", "d2d_req0_flit[83]", "d2d_req0_flit[84]", "d2d_req0_flit[85]", "d2d_req0_flit[86]", "d2d_req0_flit[87]", "d2d_req0_flit[88]", "d2d_req0_flit[89]", "d2d_req0_flit[90]", "d2d_req0_flit[91]", "d2d_req0_flit[92]", "d2d_req0_flit[93]", "d2d_req0_flit[94]", "d2d_req0_flit[95]"]
+reason = "reserved bits of the request flit on lane 0"
+
+[[allow]]
+what = "unread_input"
+names = ["d2d_req1_flit[54]", "d2d_req1_flit[55]", "d2d_req1_flit[56]", "d2d_req1_flit[57]", "d2d_req1_flit[58]", "d2d_req1_flit[59]", "d2d_req1_flit[60]", "d2d_req1_flit[61]", "d2d_req1_flit[62]", "d2d_req1_flit[63]", "d2d_req1_flit[64]", "d2d_req1_flit[65]", "d2d_req1_flit[66]", "d2d_req1_flit[67]", "d2d_req1_flit[68]", "d2d_req1_flit[69]", "d2d_req1_flit[70]", "d2d_req1_flit[71]", "d2d_req1_flit[72]", "d2d_req1_flit[73]", "d2d_req1_flit[74]", "d2d_req1_flit[75]", "d2d_req1_flit[76]", "d2d_req1_flit[77]", "d2d_req1_flit[78]", "d2d_req1_flit[79]", "d2d_req1_flit[80]", "d2d_req1_flit[81]", "d2d_req1_flit[82]", "d2d_req1_flit[83]", "d2d_req1_flit[84]", "d2d_req1_flit[85]", "d2d_req1_flit[86]", "d2d_req1_flit[87]", "d2d_req1_flit[88]", "d2d_req1_flit[89]", "d2d_req1_flit[90]", "d2d_req1_flit[91]", "d2d_req1_flit[92]", "d2d_req1_flit[93]", "d2d_req1_flit[94]", "d2d_req1_flit[95]"]
+reason = "reserved bits of the request flit on lane 1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits that no writable register field takes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
