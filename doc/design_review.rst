@@ -35,8 +35,8 @@ R5    medium   Fixed read and write-back parities make a lone A read issues in a
                cycle is lost.                                 capture cycle.
 R6    high     After reset the macros hold random words. Most An initialization sweep writes the invalid     slice bench test=reset; top bench
                decode as double errors or as lines with       word into all 256 rows of all eight macros. No test=reset_min; four-state reset
-               random sharers.                                request credit before it ends; the ready time  simulation not yet run
-                                                              is specified.
+               random sharers.                                request credit before it ends; the ready time  simulation of both netlists
+                                                              is specified.                                  (make reset-sim, top-reset-sim)
 R7    high     A line owned by core C sits in a way whose     A fine-word double error sets overflow. A      slice bench test=ecc; top bench test=ecc
                coarse word takes a double error. The way is   coarse-word double error poisons the way for
                dropped, a ReadUnique misses and is granted    matching and allocation and raises an
@@ -49,9 +49,9 @@ R9    high     After two CONTROL writes, rst_n alone leaves   After rst_n the ma
                both toggles equal, so the slices run on       synchronized ready level and apb_regs sends    variants
                defaults while the register reads back the     the word again.
                programmed word.
-R10   high     With the trunk balanced at the slice clock     Each slice clock pin is tapped earlier by the  flat timing run (not yet run: no clock
-               pins, the slice's port registers clock about   slice's insertion delay, frozen as a budget    tree)
-               250 ps after the top's registers.              line.
+R10   high     With the trunk balanced at the slice clock     Each slice clock pin is tapped earlier by the  flat timing, run 06: every slice
+               pins, the slice's port registers clock about   slice's mean register latency, which its views port meets (+77.6 ps setup, +7.9 ps
+               250 ps after the top's registers.              give as their clock tree path.                 hold)
 R11   medium   The installed macro model ORs writes into the  dir_sram carries its own overwrite model with  slice bench test=ecc and every run
                row, so cleared bits stay set and simulations  the macro's pins.
                decode false errors.

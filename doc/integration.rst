@@ -43,5 +43,9 @@ Hand-off views
 --------------
 
 The slice abstract (LEF) and its Liberty views for SS, TT and FF are written
-from the placed slice into ``build/dir_slice/abstract``. GDS, netlist, SPEF and
-the routed views are not produced yet, because neither level is routed.
+from the routed slice into ``build/dir_slice/abstract``, each view in a session
+with one corner loaded and from constraints without a driving cell. The views'
+clock tree path is the mean clock arrival at the slice's registers. Each level
+also leaves ``final.gds``, ``final.v``, ``final.spef`` and ``final.def`` in its
+build folder, and the top uses exactly these slice views for all four
+instances.

@@ -349,8 +349,8 @@ Clock
 -----
 
 The slice's tree is built from the ``clk`` pin at the middle of the spine edge,
-with the macro clock pins hung on the register tree after it is built. At the
-top a trunk runs up the spine from the spine end, tapping each slice clock pin
-earlier than the top registers beside it by the slice's own insertion delay,
-which becomes a budget line once the slice has its tree. Neither tree is built
-yet.
+and each macro clock pin is hung on the register tree after it is built, through
+a buffer of its own on the leaf net of the nearest ungated register. At the top
+the tree taps each slice clock pin earlier than the top registers by the slice's
+mean register latency (226.5 ps at SS), which the slice's views give as their
+clock tree path.
