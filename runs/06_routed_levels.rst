@@ -71,6 +71,17 @@ u_slice3            -33.6 (scan_out[6])  3.2 (ack_msg[9])   77.6 (scan_out[5])  
 top logic           -33.6                0.0                -32.8                 6.0
 =================== ==================== ================== ===================== ==================
 
+Sign-off
+--------
+
+The whole sign-off run of ``dir_slice`` on this layout ends in SIGNOFF PASS: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (the record was written by this run). It took 69 minutes with
+four jobs. Its log lines are in ``06_signoff_dir_slice.txt``. An earlier run on
+the first routed slice failed structure (52 unread inputs not listed) and
+clocks (97 ps clock slew at TT on the leaf nets that carried an SRAM clock pin);
+both were fixed as described above.
+
 What stays open
 ---------------
 

@@ -1,0 +1,19 @@
+name,figure,value
+dir_slice,bench_ack_to_cpl_cycles,4
+dir_slice,bench_cycles,6326
+dir_slice,bench_lookups_per_cycle,0.5
+dir_slice,bench_req_to_inv_cycles,6
+dir_slice,bench_window_end_ns,4338
+dir_slice,bench_window_start_ns,933
+dir_slice,cell_area_um2,10944
+dir_slice,core_area_um2,32764.2
+dir_slice,die_area_um2,33572.5
+dir_slice,excepted_endpoints,0
+dir_slice,exceptions,4
+dir_slice,hold_slack_ns,0.009468
+dir_slice,period_ns,0.851
+dir_slice,power_mw,75.7264
+dir_slice,setup_slack_ns,0.041703
+dir_slice,synth_cells,59341
+dir_slice,timed_endpoints,50352
+dir_slice,wire_length_um,693905
