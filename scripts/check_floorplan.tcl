@@ -32,12 +32,14 @@ foreach {pairs edge} [list $north_pairs north $south_pairs south] {
       if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { result 0 "no macro $name"; continue }
       dict set found $kind $inst
       result [expr {[$inst getOrient] eq $orient}] "$name oriented [$inst getOrient], $orient expected"
+      # place_macro moves a macro by a few nanometres to put its pins on their tracks
       set box [$inst getBBox]
       if {$edge eq "north"} {
-        result [expr {[$box yMax] == [$core yMax]}] "$name against the north edge"
+        set offset [expr {abs([$box yMax] - [$core yMax]) / $dbu}]
       } else {
-        result [expr {[$box yMin] == [$core yMin]}] "$name against the south edge"
+        set offset [expr {abs([$box yMin] - [$core yMin]) / $dbu}]
       }
+      result [expr {$offset <= 0.05}] [format "%s against the %s edge, %.3f um off" $name $edge $offset]
     }
     if {[dict size $found] == 2} {
       set channel [expr {([[[dict get $found fine] getBBox] xMin] - [[[dict get $found coarse] getBBox] xMax]) / $dbu}]
