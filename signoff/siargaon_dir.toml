@@ -5,6 +5,23 @@ design = "designs/siargaon_dir.json"
 [vars]
 slice = "build/dir_slice/abstract"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack_q", "u_apb.cfg_request_q", "u_apb.ready_q", "u_apb.status_ack_q", "u_apb.status_request_q"]
+reason = "request and acknowledgment toggles of the configuration and status handshakes, and the main side's ready level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_word_q"]
+to = ["u_apb.control_main_q"]
+reason = "the configuration word is held while its request toggle crosses, and the main side takes it when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.status_hold_q"]
+to = ["u_apb.irq_status_q", "u_apb.status_q"]
+reason = "the status word is held while its request toggle crosses, and the APB side takes it when the synchronized toggle arrives"
+
 [files]
 synth = "build/siargaon_dir/1_synth.v"
 def = "build/siargaon_dir/final.def"
