@@ -93,5 +93,23 @@ What stays open
 - The top's own hold at FF is -3.3 ps at ``ack_msg[9]`` and ``[10]`` of
   ``u_slice0`` and ``u_slice2``, which take no hold cell on the mesh path.
   Flat timing has these pins at +7.9 ps.
-- Both are listed in ``signoff/pending``. No whole sign-off run of the top has
-  been made on this layout.
+- Both are listed in ``signoff/pending``.
+
+The whole sign-off run of ``siargaon_dir`` on this layout, started after the
+slice's PASS, failed these checks:
+
+- structure: APB read data bits [30:16] are constant 0 and were not listed.
+  They are listed now.
+- grid: 179,570 supply pins of the top's fill cells were on no net. The finish
+  stage now gives the fill its supply rules before ``global_connect``.
+- crossings: the configuration and status handshakes of ``apb_regs`` were not
+  listed. They are listed now, as synchronizers and qualified words.
+- equiv and rtl: every top register's next state and ``scan_out[12:8]`` differ
+  from the synthesized netlist and from the RTL with scan held off. The
+  project's own proof of the same netlist against the RTL (``make top-equiv``)
+  passes. The cause was not found, and both stay open.
+- slack: hold at FF is -5.3 ps on 11 of 8,021 endpoints behind the mesh ports
+  (worst ``mesh_s2_ack_msg[10]`` to ``u_slice2/ack_msg[10]``), listed as open.
+
+The fixes to structure, grid and crossings have not been through a sign-off
+run yet.
