@@ -1,6 +1,6 @@
 include tools/flat.mk
 
-.PHONY: flat-timing flat-timing-open flat-timing-cases
+.PHONY: flat-timing flat-timing-cases
 
 S_NETLIST ?= $(S)/final.v
 T_NETLIST ?= $(T)/final.v
@@ -9,6 +9,9 @@ T_SPEF ?= $(T)/final.spef
 FLAT_OUT ?= $(BUILD)/flat
 # none is for development on netlists without parasitics, and never passes
 FLAT_PARASITICS ?= extracted
+# 1 runs the sessions in the open timer, which counts port references as sign-off does (about 75 min a session)
+FLAT_OPEN ?= 0
+flat_session = $(if $(filter 1,$(FLAT_OPEN)),$(flat_timer_open),$(flat_timer))
 
 # $(call flat_inputs,mode,corner,sdc,reports[,slice spef]): the environment of one session
 flat_inputs = MODE=$(1) CORNER=$(2) SDC=$(3) REPORTS=$(4) PARASITICS=$(FLAT_PARASITICS) \
@@ -24,24 +27,13 @@ flat-timing:
 	  for corner in SS FF; do \
 	    session=$${mode}_$${corner,,}; \
 	    ( $(call flat_inputs,$$mode,$$corner,constraints/siargaon_dir/$$mode.sdc,$(FLAT_OUT)/$$session) \
-	      $(call flat_timer,$(FLAT_OUT)/$$session.log,$$mode $$corner) ) & \
+	      $(call flat_session,$(FLAT_OUT)/$$session.log,$$mode $$corner) ) & \
 	  done; \
 	  wait -n || status=1; wait -n || status=1; \
 	done; \
 	python3 scripts/port_slack.py $(FLAT_OUT) || status=1; \
 	if [ $$status -eq 0 ]; then echo "flat timing: pass"; else echo "FAIL: flat timing, see $(FLAT_OUT)"; fi; \
 	exit $$status
-
-# one session in the open timer, to compare with the same session of flat-timing
-FLAT_OPEN_MODE ?= func
-FLAT_OPEN_CORNER ?= SS
-
-flat-timing-open:
-	@mkdir -p $(FLAT_OUT)/open
-	session=$(FLAT_OPEN_MODE)_$$(tr A-Z a-z <<< $(FLAT_OPEN_CORNER)); \
-	rm -rf $(FLAT_OUT)/open/$$session; \
-	$(call flat_inputs,$(FLAT_OPEN_MODE),$(FLAT_OPEN_CORNER),constraints/siargaon_dir/$(FLAT_OPEN_MODE).sdc,$(FLAT_OUT)/open/$$session) \
-	  $(call flat_timer_open,$(FLAT_OUT)/open/$$session.log,open $(FLAT_OPEN_MODE) $(FLAT_OPEN_CORNER))
 
 # each bad input must be rejected by its own FAIL line
 FLAT_CASES := $(FLAT_OUT)/cases
