@@ -88,8 +88,13 @@ What stays open
 - Flat setup at SS misses by 32.8 ps on die-to-die inputs into ``u_router``
   (7 endpoints). Flat timing counts port budgets from the mean over every
   register of the die, which the slices' 47,000 registers dominate, and the
-  top's registers clock about 30 ps before them. The top's own timing has
-  these paths at +10.4 ps or better.
+  top's registers clock at 381 ps mean against the slices' 430 to 436 ps. The
+  layout tool also takes the reference register's early arrival into a setup
+  check, where OpenROAD's timer, which sign-off uses, takes the late one: on
+  the layout before the tap change the top's port paths read about 43 ps lower
+  in the layout tool, while register to register paths agreed within 4 ps. The
+  open timer was not run over this layout. The top's own timing has these
+  paths at +10.4 ps or better.
 - The top's own hold at FF is -3.3 ps at ``ack_msg[9]`` and ``[10]`` of
   ``u_slice0`` and ``u_slice2``, which take no hold cell on the mesh path.
   Flat timing has these pins at +7.9 ps.
