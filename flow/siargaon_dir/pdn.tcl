@@ -15,7 +15,7 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set m7_offset [expr {($die_width - $m7_pair - floor(($die_width - $m7_pair) / $m7_pitch) * $m7_pitch) / 2}]
 
-define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
