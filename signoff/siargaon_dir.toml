@@ -22,6 +22,13 @@ from = ["u_apb.status_hold_q"]
 to = ["u_apb.irq_status_q", "u_apb.status_q"]
 reason = "the status word is held while its request toggle crosses, and the APB side takes it when the synchronized toggle arrives"
 
+# the top's own chains 8 to 12 are stitched after global placement; chains 0 to 7 run through the slices in the RTL too
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's own chains are stitched after global placement"
+
 [files]
 synth = "build/siargaon_dir/1_synth.v"
 def = "build/siargaon_dir/final.def"
