@@ -2,20 +2,25 @@ set from_db $::env(INPUT)
 source [file dirname [info script]]/open.tcl
 set reports $::env(REPORTS)
 
-# A mesh port passes exactly one top cell, its port buffer, on its way to its slice. Hold repair,
-# which counts from the top registers' mean clock, padded some of these paths with eight buffers.
+# A slice's mesh output passes exactly one top cell, its port buffer, on its way to its port. Hold
+# repair, which counts from the top registers' mean clock, padded some of these paths with eight
+# buffers. The mesh inputs (acknowledgments and invalidation credits) stay free, so that hold repair
+# pads the few whose port-to-pin delay is shorter than the slice view's hold time.
 set block [ord::get_db_block]
 set mesh_nets 0
 foreach slice $slice_instances {
   foreach iterm [[$block findInst $slice] getITerms] {
     if {![string match {inv_*} [[$iterm getMTerm] getName]] && ![string match {ack_*} [[$iterm getMTerm] getName]]} continue
+    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     foreach neighbour [$net getITerms] {
       set inst [$neighbour getInst]
       if {$inst eq [$iterm getInst]} continue
       foreach far [$inst getITerms] {
-        if {[$far getNet] ne "NULL" && [[$far getNet] getBTermCount] > 0} { [$far getNet] setDoNotTouch 1 }
+        set far_net [$far getNet]
+        if {$far_net eq "NULL" || [$far_net isSpecial] || [$far_net getSigType] in {POWER GROUND}} continue
+        if {[$far_net getBTermCount] > 0} { $far_net setDoNotTouch 1 }
       }
     }
     $net setDoNotTouch 1
@@ -23,6 +28,9 @@ foreach slice $slice_instances {
   }
 }
 puts "mesh nets held as they are: $mesh_nets"
+foreach supply {VDD VSS} {
+  if {[[$block findNet $supply] isDoNotTouch]} { error "supply net $supply is held; global_connect would skip it" }
+}
 
 # The slice views carry the slices' own insertion delay, which the tree builder takes into account:
 # each slice clock pin is reached earlier than the top registers by that delay.

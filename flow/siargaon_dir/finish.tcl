@@ -4,8 +4,7 @@ set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
 # fill
-# The fill cells take their supplies from rules given here, since the grid stage's rules did not
-# reach them in this session (sign-off grid check of run 06).
+# The fill cells take their supplies by the same rules as the grid stage, given again here.
 filler_placement $filler_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
