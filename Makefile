@@ -14,7 +14,7 @@ redo = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 
 .PHONY: all FORCE signoff flat-timing-listed ci bench top-bench mutants top-mutants
 .PHONY: synth floorplan place cts global-route route eco finish gds abstract check check-cases early clean-dir_slice
-.PHONY: routed-check top-routed-check
+.PHONY: routed-check top-routed-check top-bumps
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-finish top-gds top-check top-check-cases top-early clean-siargaon_dir
 
 all: abstract top-gds
@@ -326,9 +326,16 @@ top-routed-check: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_shift.log,$(call T_ROUTED_ARGS,shift))
 	$(call unmatched,$(T_LOGS)/check_routed_func.log $(T_LOGS)/check_routed_shift.log)
 
-# the channel measurement must refuse a floorplan with a wide channel, a turned slice and a stray mesh pin
+# the IR-drop feed points stand on the routed M9 straps at the bump pitch
+top-bumps: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
+	python3 scripts/bump_sources.py $(T)/final.def signoff/siargaon_dir.bumps.toml --check
+
+# the channel measurement must refuse a floorplan with a wide channel, a turned slice and a stray mesh pin;
+# the bump writer must refuse a layout without M9 straps
 top-check-cases:
 	@mkdir -p $(T_REPORTS)
+	! python3 scripts/bump_sources.py tests/cases/top_channels_bad.def $(T_REPORTS)/bumps_bad.toml 2> $(T_REPORTS)/bumps_bad.log
+	grep -q 'no M9 stripe of VDD' $(T_REPORTS)/bumps_bad.log
 	! python3 scripts/top_channels.py tests/cases/top_channels_bad.def tests/cases/top_channels_slice.lef \
 	  $(T_REPORTS)/channels_bad.txt
 	grep -q '^channel 0-1 um .*FAIL$$' $(T_REPORTS)/channels_bad.txt
@@ -383,7 +390,7 @@ flat-timing-listed:
 CI_STEPS := bench top-bench coverage top-coverage mutants:bench top-mutants:top-bench \
 	place check:place early:place gds routed-check:gds check-cases:gds abstract:gds \
 	top-place:abstract top-check:top-place top-check-cases top-early:top-place \
-	top-gds:top-place top-routed-check:top-gds \
+	top-gds:top-place top-routed-check:top-gds top-bumps:top-gds \
 	scan-sim:gds reset-sim:gds top-scan-sim:top-gds top-reset-sim:top-gds netsim-cases:top-gds \
 	equiv:gds top-equiv:top-gds equiv-cases:top-gds flat-timing-listed:top-gds
 

@@ -49,3 +49,17 @@ clock tree path is the mean clock arrival at the slice's registers. Each level
 also leaves ``final.gds``, ``final.v``, ``final.spef`` and ``final.def`` in its
 build folder, and the top uses exactly these slice views for all four
 instances.
+
+Power
+-----
+
+The top's supply pins are its M9 straps, VDD and VSS each 1.6 um wide on a
+40 um pitch, the two rails 20 um apart. Below them, the M8 straps are 1.6 um
+wide on a 20 um pitch and the M7 straps 0.544 um wide on a 10.8 um pitch. The plan (section Power) feeds the M8
+and M9 mesh at bump sites at a 40 um pitch; the static IR-drop analysis takes
+one feed point a bump, each rail's bumps on a 40 um by 40 um grid over its own
+M9 straps, the first row 20 um above the die's lower edge (the sign-off
+configuration's ``[power]`` sources, written by ``scripts/bump_sources.py``
+from the routed layout and checked against it by ``make top-bumps``). A bump
+map with fewer sites than this raises the drop. The slice's supply pins are its
+M6 straps, which the top's M7 straps cross with vias.

@@ -1,4 +1,4 @@
-include = "signoff/siargaon_dir.limits.toml"
+include = ["signoff/siargaon_dir.limits.toml", "signoff/siargaon_dir.bumps.toml"]
 design = "designs/siargaon_dir.json"
 
 # the slice's abstract from the partition flow; -D slice=FOLDER points at another copy
