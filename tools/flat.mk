@@ -7,11 +7,11 @@ flat_timer = laypnr -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(1) 2
 	exit $$status
 
 # $(call flat_timer_open,log,label): the same session in OpenROAD's own timer
-# The two take a port delay's reference pin at opposite sides. laypnr counts the reference
-# register's early clock arrival into a setup check and its late arrival into a hold check, with
-# reconvergence credit; OpenROAD counts the late arrival for setup and the early one for hold, without
-# it. On the routed design the top's port paths came out about 43 ps lower in laypnr at SS, setup and
-# hold alike, while register to register paths agreed within 4 ps. Sign-off times with OpenROAD.
+# On the routed top of run 06 the top's port paths came out about 43 ps lower in laypnr than in
+# OpenROAD's timer at SS, while register to register paths agreed within 4 ps. On the top of run 07,
+# before its clock tree limit was raised, the two agreed within 1.4 ps on the worst flat setup at SS
+# (-21.8 ps in laypnr, -20.4 ps in OpenROAD's timer, 12 failing endpoints in each). Sign-off times with
+# OpenROAD.
 flat_timer_open = sta -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(1) 2>&1; \
 	status=$$?; sed -n "s/^\(CHECK pass\|FAIL\): /\1: $(2): /p" $(1); \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then \
