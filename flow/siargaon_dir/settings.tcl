@@ -41,7 +41,11 @@ set synchronizer_first_stage {*.first_stage*}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 24
-set clock_max_skew 30
+# The tree builder keeps about 40 ps of its skew limit back for what cells, legalizing and routing
+# add. At 30 ps that reserve took the whole limit, the tree was left unbalanced (51 ps by its own
+# estimate), and the u_router port registers clocked 43 to 46 ps after the port registers' mean at
+# every corner (sign-off clocks check, run 07). At 50 ps the builder balances within the limit.
+set clock_max_skew 50
 
 # repair, in ps
 set setup_margin 50
