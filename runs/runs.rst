@@ -3,8 +3,8 @@ Runs
 
 Every setup figure is at the SS corner (0.63 V, 100 C) with the 851 ps clock,
 25 ps setup uncertainty and 5% derates; hold is at FF. Runs 01 to 03 are placed
-designs with ideal clocks. Run 06 is routed and extracted, in the functional
-mode.
+designs with ideal clocks. Runs 06 and 07 are routed and extracted, in the
+functional mode.
 
 === ============ ====== ====== ====== ======= ======== === ========== ======================
 run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
@@ -16,6 +16,7 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 03  siargaon_dir placed -12.8  -17.3  --      --       --  13,292 own 02_match_loop_and_size
 06  dir_slice    routed +35.0  0      +10.0   0        0   75,995     06_routed_levels
 06  siargaon_dir routed +10.4  0      -3.3    0        0   17,159 own 06_routed_levels
+07  siargaon_dir routed +52.7  0      +12.3   0        0   17,340 own 07_top_signoff
 === ============ ====== ====== ====== ======= ======== === ========== ======================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -25,4 +26,6 @@ logic; each slice adds 65,431 cells, so run 03 holds about 275,000 cells in all.
 Bench runs and protocol-model runs are recorded in ``03_benches`` and
 ``04_protocol_models``; the slice's timing views in ``05_slice_views``. Run 06
 counts routed instances without fill, decap and taps, and its flat slack tables
-are ``06_flat_before`` and ``06_flat_after``.
+are ``06_flat_before`` and ``06_flat_after``. Run 07 rebuilt the top after its
+first whole sign-off run (mesh-input hold cells, fill supplies, a denser M8
+grid, a wider clock skew limit); its flat slack table is ``07_flat``.
