@@ -92,3 +92,27 @@ mutants) passed 26 checks and failed three:
   ``signoff/pending``.
 
 It wrote the top's figures into ``runs/signoff.csv``.
+
+The slice was then run whole again in this build folder (``signoff run
+signoff/dir_slice.toml -j 8``, 50 minutes): SIGNOFF PASS, 29 checks passed, with
+setup +41.7 ps at SS and hold +9.5 ps at FF, unchanged from run 06
+(``07_signoff_dir_slice.txt``).
+
+The second whole run on the top, on the final layout of this run, found the
+slice's run in the build folder and took each slice at that run's power, 75.7 mW,
+where every run before had taken the slices at 0 mW. The static drop then
+reached 4.35% on VDD (30.4 mV) and 2.77% on VSS at the centre of ``u_slice1``,
+against 2%: the top's M8 and M9 straps, 1.6 um wide, carry the slices' 303 mW
+to one feed point a bump. Both are listed in ``signoff/pending``. A variant
+built in a separate folder, with the M8 straps at their 2.0 um maximum width and
+the M9 straps 8.0 um wide, read 2.03% on VDD and passed on VSS (``--only ir``);
+it was not taken into the flow, since it has not been through a whole run.
+
+That run (65 minutes with eight jobs, ``07_signoff_siargaon_dir.txt``) ended
+in SIGNOFF FAIL: 27 checks passed, ir failed, and goals was open on its listed
+row; frozen, antenna, rebuilt, faults and record had nothing to judge, and the
+run wrote the top's figures into ``runs/signoff.csv``. The ir rows were listed
+after the run had started, so with the present list the verdict would be OPEN;
+no run has shown that yet. Its figures: setup +54.0 ps at SS and hold +13.1 ps at
+FF in the functional mode (shift: +577.5 ps and +13.1 ps), port skew 24.4 ps,
+power 308.6 mW, 244,756 cells over both levels.

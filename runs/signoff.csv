@@ -17,3 +17,24 @@ dir_slice,setup_slack_ns,0.041703
 dir_slice,synth_cells,59341
 dir_slice,timed_endpoints,50352
 dir_slice,wire_length_um,693905
+siargaon_dir,bench_cycles,3561
+siargaon_dir,bench_lookups_per_cycle,1.987
+siargaon_dir,bench_top_ack_to_cpl_cycles,6
+siargaon_dir,bench_top_ready_cycles,276
+siargaon_dir,bench_top_req_to_cpl_cycles,12
+siargaon_dir,bench_top_req_to_inv_cycles,9
+siargaon_dir,bench_window_end_ns,2873
+siargaon_dir,bench_window_start_ns,745.5
+siargaon_dir,cell_area_um2,2805.76
+siargaon_dir,core_area_um2,163263
+siargaon_dir,die_area_um2,163263
+siargaon_dir,excepted_endpoints,428
+siargaon_dir,exceptions,16
+siargaon_dir,hold_slack_ns,0.01306
+siargaon_dir,max_delays_ns,0.851
+siargaon_dir,period_ns,0.851
+siargaon_dir,power_mw,308.592
+siargaon_dir,setup_slack_ns,0.053964
+siargaon_dir,synth_cells,10062
+siargaon_dir,timed_endpoints,18470
+siargaon_dir,wire_length_um,238004
