@@ -4,6 +4,8 @@ include model/model.mk
 SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_JOBS ?= 4
+# make signoff judges with the release bars (nothing may stand open); empty it to let listed rows stay open
+SIGNOFF_BAR ?= --release
 
 # Each stage is keyed by the content of its inputs and by the key of the stage before it, so make
 # restarts from the first stage whose inputs changed, whatever the files' dates.
@@ -375,8 +377,8 @@ SIGNOFF_OWN := check routed-check top-check top-routed-check scan-sim top-scan-s
 
 signoff: abstract top-gds
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN)
-	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice
-	signoff run signoff/siargaon_dir.toml -j $(SIGNOFF_JOBS) -D slice=$(S_ABSTRACT) --out $(BUILD)/signoff/siargaon_dir
+	signoff run signoff/dir_slice.toml $(SIGNOFF_BAR) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice
+	signoff run signoff/siargaon_dir.toml $(SIGNOFF_BAR) -j $(SIGNOFF_JOBS) -D slice=$(S_ABSTRACT) --out $(BUILD)/signoff/siargaon_dir
 
 # flat timing in CI: a failure passes only where signoff/pending lists it with its figure
 flat-timing-listed:
