@@ -27,15 +27,20 @@ Every check of the ``record`` group matched ``runs/signoff.csv`` within 2%
 at both levels; the top's synthesized cells read 10,049 against 10,062
 recorded and its cell area 2,771 um2 against 2,806, within the check's 2%.
 
-Sign-off figures (slack in ps, TNS 0 in every mode and corner):
+Sign-off figures (slack in ps, TNS 0 in every mode and corner). Each is the
+worst endpoint of its mode and corner, register inputs and output ports
+together, as ``report.json`` gives it. An earlier version of this table gave
+the register endpoints alone where an output port was worse: slice func FF
++192.4, slice shift +2586.4, +2696.6 and +2752.8, top func TT +191.0 and FF
++250.7, top shift SS +592.4.
 
 ============== ======= ========= ========= ========= ======== ======== ========
 level          mode    setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ============== ======= ========= ========= ========= ======== ======== ========
-dir_slice      func    +41.7     +153.6    +192.4    +26.9    +15.5    +9.5
-dir_slice      shift   +2586.4   +2696.6   +2752.8   +26.9    +15.5    +9.5
-siargaon_dir   func    +64.7     +191.0    +250.7    +30.6    +23.3    +13.2
-siargaon_dir   shift   +592.4    +664.5    +706.0    +30.6    +23.3    +13.2
+dir_slice      func    +41.7     +153.6    +186.6    +26.9    +15.5    +9.5
+dir_slice      shift   +2233.5   +2302.3   +2337.8   +26.9    +15.5    +9.5
+siargaon_dir   func    +64.7     +183.4    +240.4    +30.6    +23.3    +13.2
+siargaon_dir   shift   +592.3    +664.5    +706.0    +30.6    +23.3    +13.2
 ============== ======= ========= ========= ========= ======== ======== ========
 
 ============================ =================== ======================
