@@ -289,5 +289,9 @@ at the slice pins and the clock taps above are not estimates.
 Open items
 ----------
 
-The project's list of pending sign-off misses is empty at run 09, in which both levels had SIGNOFF PASS. The figures
+The project's list of pending sign-off misses is empty at release 1.0 (run 10), in which both levels had SIGNOFF PASS with the sign-off's release bars. The figures
 that rest on the typical-only SRAM model (see Estimates) stay estimates.
+The other limits of what was checked (sampled DRC windows, LVS by tracing
+without device extraction, mutant survivors, compare points resting on random
+cycles, livelock) are listed with their figures under Open items on the
+project's front page.

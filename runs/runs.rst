@@ -20,6 +20,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 08  siargaon_dir routed +53.0  0      +14.4   0        0   17,082 own 08_closure
 09  dir_slice    routed +35.0  0      +10.0   0        0   75,995     09_signoff
 09  siargaon_dir routed +53.0  0      +14.4   0        0   17,082 own 09_signoff
+10  dir_slice    routed +35.0  0      +10.0   0        0   75,995     10_release
+10  siargaon_dir routed +53.0  0      +14.4   0        0   17,082 own 10_release
 === ============ ====== ====== ====== ======= ======== === ========== ======================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -45,3 +47,9 @@ Run 09 is ``make signoff`` from a clean checkout of commit 86f8228 with an
 empty build folder, with no change to the design since run 08: its record is
 ``09_signoff`` and its excerpts ``09_signoff_dir_slice.txt`` and
 ``09_signoff_siargaon_dir.txt``.
+
+Run 10 is release 1.0: ``make signoff`` from a clean checkout of commit e38f034
+with the sign-off's release bars, then ``make views``. Its record is
+``10_release`` and its excerpts ``10_signoff_dir_slice.txt`` and
+``10_signoff_siargaon_dir.txt``; both levels had SIGNOFF PASS, and every figure
+equals run 09's.
