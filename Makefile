@@ -406,7 +406,7 @@ CI_FLOW := place check:place finish:place abstract:finish top-place:abstract top
 # early sign-off of the placed levels, then the checks of each routed netlist
 CI_CHECKS_THREADS ?= 3
 CI_CHECKS := early:place equiv:finish scan-sim:finish reset-sim:finish top-early:top-place \
-	top-equiv:top-finish equiv-cases:top-finish flat-timing-listed:top-finish views-cases:top-gds
+	top-equiv:top-finish equiv-cases:top-finish flat-timing-listed:top-finish views-cases:top-gds measure-cases
 
 # the benches, then mutants against them; the top's mutants are the longest step of all
 CI_SLICE_THREADS ?= 3
@@ -474,4 +474,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-include mk/coverage.mk mk/netsim.mk mk/equiv.mk mk/flat.mk mk/views.mk mk/probe.mk
+include mk/coverage.mk mk/netsim.mk mk/equiv.mk mk/flat.mk mk/views.mk mk/probe.mk mk/measure.mk
