@@ -178,6 +178,7 @@ routed-check: $(S_STAMPS)/11_finish.$(S_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_func.log,$(call S_ROUTED_ARGS,func))
 	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_shift.log,$(call S_ROUTED_ARGS,shift))
 	$(call unmatched,$(S_LOGS)/check_routed_func.log $(S_LOGS)/check_routed_shift.log)
+	$(call check,scripts/check_scan.tcl,$(S_LOGS)/check_scan_routed.log,$(S)/final.odb flow/dir_slice/settings.tcl)
 
 # each check rejects its bad input
 check-cases:
@@ -327,6 +328,7 @@ top-routed-check: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_func.log,$(call T_ROUTED_ARGS,func))
 	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_shift.log,$(call T_ROUTED_ARGS,shift))
 	$(call unmatched,$(T_LOGS)/check_routed_func.log $(T_LOGS)/check_routed_shift.log)
+	$(call check,scripts/check_scan.tcl,$(T_LOGS)/check_scan_routed.log,$(T)/final.odb flow/siargaon_dir/settings.tcl)
 
 # the IR-drop feed points stand on the routed M9 straps at the bump pitch
 top-bumps: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)

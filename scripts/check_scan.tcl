@@ -29,7 +29,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match ${::scan_master}_* $master]} {
       if {[[$term getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_loads [$out getNet]] }
       }
@@ -106,8 +106,8 @@ while {[llength $nets]} {
     if {[string match ${scan_master}_* $master] && [[$term getMTerm] getName] eq "SE"} {
       if {$parity} { incr inverted } else { incr reached }
     }
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      set next [expr {[string match INV* $master] ? !$parity : $parity}]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? !$parity : $parity}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] $next }
       }
