@@ -17,3 +17,13 @@ flat_timer_open = sta -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(1)
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then \
 	  echo "FAIL: $(2): the session stopped on an error, see $(1)"; grep -m 5 -i 'error' $(1); fi; \
 	exit $$status
+
+# $(call open_timer,script,log): a session of OpenROAD's own timer, its inputs passed by environment
+# The hand-off constraints are resolved and compared in this timer, because the layout tool's timer
+# picks another register as a budget's reference pin and takes clock reconvergence credit against
+# it, so its port slack is not the slack that sign-off measures.
+open_timer = sta -threads 1 -no_splash -exit $(1) > $(2) 2>&1; \
+	status=$$?; grep -E '^(CHECK|FAIL)' $(2); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2); then \
+	  echo "FAIL: $(1) stopped on an error, see $(2)"; grep -m 5 -i 'error' $(2); fi; \
+	exit $$status

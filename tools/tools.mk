@@ -3,13 +3,14 @@
 THREADS ?= 8
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl
+LAYOUT_HOOK_FILES := tools/layout_hooks.tcl
 
 # $(call synthesize,top,file list,sdc,netlist,log[,block view pairs])
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(6) > $(5) 2>&1 \
 	|| { tail -n 20 $(5); false; }
 
 # $(call layout,script,log): a layout script, its inputs and outputs passed by environment
-layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -n 20 $(2); false; }
 
 # $(call timing_view,script,log): a timing view of a placed block, written from its DEF
