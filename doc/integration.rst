@@ -259,16 +259,67 @@ Hand-off views
 
 ``make views`` collects the hand-off views into ``build/views`` from the
 routed and extracted databases that sign-off judges: for the slice its LEF
-abstract, GDS, netlist, SPEF, Liberty at SS, TT and FF and the SDC of each mode;
-for the top its GDS with the four slices merged, netlist, SPEF and SDCs; and the
-flat timing reports of both levels with the port slack table of every slice
-port in each instance. ``MANIFEST`` gives each file's stage, database and
-sha256. The Liberty views are each written in a session with one corner loaded
-and from constraints without a driving cell, and their clock tree path is the
-mean clock arrival at the slice's registers. The top uses exactly these slice
-views for all four instances. The SRAMs have no layout of their own in the GDS.
-Both levels' SDCs source the sign-off's SDC helper (``at_mean_arrival``), which
-the integrator's timer must also load.
+abstract, GDS, netlist, SPEF, Liberty at SS, TT and FF and the SDC of each mode
+and corner; for the top its GDS with the four slices merged, netlist, SPEF and
+SDCs; and the flat timing reports of both levels with the port slack table of
+every slice port in each instance. ``MANIFEST`` gives each file's stage,
+database and sha256, and refuses an SDC view that sources a file or calls the
+sign-off's SDC helper. The Liberty views are each written in a session with one
+corner loaded and from constraints without a driving cell, and their clock tree
+path is the mean clock arrival at the slice's registers. The top uses exactly
+these slice views for all four instances. The SRAMs have no layout of their own
+in the GDS.
+
+Hand-off constraints
+--------------------
+
+The project's constraints count every port budget from the clock arrival at the
+register nearest the mean of the level's tree. They find that register through
+the sign-off's SDC helper (``at_mean_arrival``), which only the build machine
+has. The SDC views are therefore plain SDC, written by
+``scripts/handoff_sdc.tcl`` from the routed level and its SPEF, one file for
+each mode and corner:
+
+========================================== ===== ====== =======================================
+file                                       mode  corner Liberty
+========================================== ===== ====== =======================================
+``dir_slice/dir_slice_func_ss.sdc``        func  SS     SS cell libraries
+``siargaon_dir/siargaon_dir_func_ss.sdc``  func  SS     SS cell libraries, ``dir_slice_ss.lib``
+``dir_slice/dir_slice_func_tt.sdc``        func  TT     TT cell libraries
+``siargaon_dir/siargaon_dir_func_tt.sdc``  func  TT     TT cell libraries, ``dir_slice_tt.lib``
+``dir_slice/dir_slice_func_ff.sdc``        func  FF     FF cell libraries
+``siargaon_dir/siargaon_dir_func_ff.sdc``  func  FF     FF cell libraries, ``dir_slice_ff.lib``
+``dir_slice/dir_slice_shift_ss.sdc``       shift SS     SS cell libraries
+``siargaon_dir/siargaon_dir_shift_ss.sdc`` shift SS     SS cell libraries, ``dir_slice_ss.lib``
+``dir_slice/dir_slice_shift_tt.sdc``       shift TT     TT cell libraries
+``siargaon_dir/siargaon_dir_shift_tt.sdc`` shift TT     TT cell libraries, ``dir_slice_tt.lib``
+``dir_slice/dir_slice_shift_ff.sdc``       shift FF     FF cell libraries
+``siargaon_dir/siargaon_dir_shift_ff.sdc`` shift FF     FF cell libraries, ``dir_slice_ff.lib``
+========================================== ===== ====== =======================================
+
+Each file is resolved in a session with its own corner alone, as sign-off
+times it, and names in its first lines the constraints, the netlist and SPEF
+with their sha256, and for the top the slice view it was timed with. It also
+names the reference register of each clock and the clock's late and early
+arrival there. That late arrival is added to every ``-max`` input delay and
+taken off every ``-max`` output delay, and the early arrival likewise for
+``-min``, which is how OpenROAD's timer, used by sign-off, times a reference
+pin (with no reconvergence credit between that pin and a path's own
+registers). The clocks, uncertainty, case analysis, derates, driving cell,
+loads and exceptions are carried over as written, with their Tcl variables
+replaced by values, and the comments stay in place. Each file ends with
+``set_propagated_clock [all_clocks]``, because its budgets include the tree's
+arrival and mean nothing on an ideal clock.
+
+The numbers hold only for the layout named in the header. A new layout, a
+new extraction or an ECO moves the reference arrival, and the files must be
+written again (``make views`` does so whenever the routed database changes).
+The top's files also assume the slice views of the same release.
+
+``make views`` times each level with its own constraints and with each
+hand-off file, in every mode and at every corner, and every port must have the
+same setup and hold slack in both, within 0.01 ps. The result is in
+``timing/handoff_sdc_dir_slice.rst`` and ``timing/handoff_sdc_siargaon_dir.rst``.
 
 Estimates
 ---------

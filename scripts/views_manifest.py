@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+# the sign-off's SDC helper, which only this machine has
+HELPER_PROCS = ("at_mean_arrival", "mean_clock_arrival")
+
 
 def fail(text):
     print(f"FAIL: {text}")
@@ -19,6 +22,19 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def outside_needs(path):
+    """What an SDC view needs from this machine: each file it sources and each call of the sign-off's helper."""
+    found = []
+    for line in path.read_text(errors="replace").splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "source":
+            found.append(f"sources {' '.join(words[1:])}")
+        found.extend(f"calls {word.strip('[]')}" for word in words if word.strip("[]") in HELPER_PROCS)
+    return found
 
 
 def commit():
@@ -62,6 +78,9 @@ def main():
             digests[view] = sha256(path)
             if not Path(source).is_file() or sha256(Path(source)) != digests[view]:
                 problems.append(f"{path} differs from {source}")
+            if path.suffix == ".sdc":
+                for needed in outside_needs(path):
+                    problems.append(f"{path} {needed}, which an integrator does not have")
     present = {str(path.relative_to(args.folder)) for path in args.folder.rglob("*")
                if path.is_file() and path.resolve() != out.resolve()}
     for view in sorted(present - listed):
