@@ -29,7 +29,8 @@ S_REPORTS := $(S)/reports
 S_STAMPS := $(S)/stamps
 S_ABSTRACT := $(S)/abstract
 S_SDC := constraints/dir_slice/func.sdc
-S_FLOW := flow/asap7.tcl flow/dir_slice/settings.tcl flow/dir_slice/open.tcl $(S_SDC)
+S_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/dir_slice/settings.tcl flow/dir_slice/open.tcl $(S_SDC) \
+  $(LAYOUT_HOOK_FILES)
 S_RTL := $(shell python3 scripts/rtl_files.py dir_slice rtl)
 
 S_SYNTH_KEY := $(call key,synth,$(S_RTL) $(TOOL_FILES) flow/asap7.tcl $(S_SDC))
@@ -38,10 +39,10 @@ S_PDN_KEY := $(call key,$(S_FLOORPLAN_KEY),$(S_FLOW) flow/dir_slice/pdn.tcl)
 S_GPL_KEY := $(call key,$(S_PDN_KEY),$(S_FLOW) flow/dir_slice/global_place.tcl)
 S_SCAN_KEY := $(call key,$(S_GPL_KEY),$(S_FLOW) flow/dir_slice/scan.tcl flow/scan_stitch.tcl)
 S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl flow/port_buffers.tcl)
-S_CTS_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/cts.tcl)
-S_GRT_KEY := $(call key,$(S_CTS_KEY),$(S_FLOW) flow/dir_slice/global_route.tcl)
+S_CTS_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/cts.tcl flow/dir_slice/port_hold.tcl flow/clock_gates.tcl flow/scan_restitch.tcl flow/clock_taps.tcl)
+S_GRT_KEY := $(call key,$(S_CTS_KEY),$(S_FLOW) flow/dir_slice/global_route.tcl flow/dir_slice/port_hold.tcl)
 S_ROUTE_KEY := $(call key,$(S_GRT_KEY),$(S_FLOW) flow/dir_slice/detail_route.tcl)
-S_ECO_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/eco.tcl flow/eco_repair.tcl)
+S_ECO_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/eco.tcl flow/eco_repair.tcl flow/dir_slice/port_hold.tcl)
 S_FINISH_KEY := $(call key,$(S_ECO_KEY),$(S_FLOW) flow/dir_slice/finish.tcl)
 S_GDS_KEY := $(call key,$(S_FINISH_KEY),scripts/def_to_gds.py)
 S_ABSTRACT_KEY := $(call key,$(S_FINISH_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
@@ -204,7 +205,8 @@ T_LOGS := $(T)/logs
 T_REPORTS := $(T)/reports
 T_STAMPS := $(T)/stamps
 T_SDC := constraints/siargaon_dir/func.sdc
-T_FLOW := flow/asap7.tcl flow/siargaon_dir/settings.tcl flow/siargaon_dir/open.tcl $(T_SDC)
+T_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/siargaon_dir/settings.tcl flow/siargaon_dir/open.tcl $(T_SDC) \
+  $(LAYOUT_HOOK_FILES)
 T_RTL := $(shell python3 scripts/rtl_files.py siargaon_dir rtl --block dir_slice)
 T_SLICE := SLICE_LEF=$(S_ABSTRACT)/dir_slice.lef SLICE_LIB=$(S_ABSTRACT)/dir_slice_ss.lib
 
@@ -215,10 +217,10 @@ T_GPL_KEY := $(call key,$(T_PDN_KEY),$(T_FLOW) flow/siargaon_dir/global_place.tc
 T_SCAN_KEY := $(call key,$(T_GPL_KEY),$(T_FLOW) flow/siargaon_dir/scan.tcl flow/scan_stitch.tcl)
 T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place.tcl flow/port_buffers.tcl)
 
-T_CTS_KEY := $(call key,$(T_PLACE_KEY),$(T_FLOW) flow/siargaon_dir/cts.tcl flow/siargaon_dir/port_hold.tcl)
+T_CTS_KEY := $(call key,$(T_PLACE_KEY),$(T_FLOW) flow/siargaon_dir/cts.tcl flow/siargaon_dir/port_hold.tcl flow/scan_restitch.tcl)
 T_GRT_KEY := $(call key,$(T_CTS_KEY),$(T_FLOW) flow/siargaon_dir/global_route.tcl flow/siargaon_dir/port_hold.tcl)
 T_ROUTE_KEY := $(call key,$(T_GRT_KEY),$(T_FLOW) flow/siargaon_dir/detail_route.tcl)
-T_ECO_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/eco.tcl flow/eco_repair.tcl)
+T_ECO_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/eco.tcl flow/eco_repair.tcl flow/siargaon_dir/port_hold.tcl)
 T_FINISH_KEY := $(call key,$(T_ECO_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl)
 T_GDS_KEY := $(call key,$(T_FINISH_KEY) $(S_GDS_KEY),scripts/def_to_gds.py)
 

@@ -38,5 +38,8 @@ set dont_use_cells {
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 set synth_dont_use_cells [concat $dont_use_cells SDFHx1_*]
+# delay cells for hold repair, the slowest flavour
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set flop_master DFFHQNx1
 set scan_master SDFHx1

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
+source $flow_dir/$design/port_hold.tcl
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $reports/eco_before.spef
 read_spef $reports/eco_before.spef
@@ -11,7 +12,7 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

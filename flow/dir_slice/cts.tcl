@@ -14,75 +14,92 @@ foreach {kind name} $macro_instances {
   lappend sram_clock_pins $iterm
 }
 
+source $flow_dir/clock_gates.tcl
+detailed_placement
+
 # clock wires on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
-# each SRAM on the leaf net of the nearest register that no clock gate drives
-proc reaches_port_ungated {net} {
-  global clock_net
-  while {$net ne $clock_net} {
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} { return 0 }
-    set inst [$driver getInst]
-    set inputs [lmap iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue }]
-    if {[llength $inputs] != 1} { return 0 }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return 1
-}
-
-proc nearest_leaf_net {iterm} {
-  global block
-  set location [$iterm getAvgXY]
-  set x [lindex $location 1]
-  set y [lindex $location 2]
-  set ungated [dict create]
-  set best ""
-  set best_distance 1e30
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    if {![dict exists $ungated $net]} { dict set ungated $net [reaches_port_ungated $net] }
-    if {![dict get $ungated $net]} continue
-    set origin [$inst getLocation]
-    set distance [expr {abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "no register tree net near [[$iterm getInst] getName]" }
-  return $best
-}
-
-# A buffer of its own keeps the SRAM's clock pin off the leaf net, whose slew it would spoil.
-foreach iterm $sram_clock_pins {
-  set net [nearest_leaf_net $iterm]
-  $iterm connect $net
-  set macro [[$iterm getInst] getName]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $macro/clk] \
-    -buffer_name ${macro}_clock_buffer -net_name ${macro}_clock
-  puts "$macro/clk on [$net getName], ungated, through its own buffer"
-}
-
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $flow_dir/clock_taps.tcl
+set ungated_nets [ungated_tree_nets $clock_net]
+
+# registers within a few gates ahead of an instance's data inputs
+proc input_registers {inst} {
+  set found [dict create]
+  set front [list $inst]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [$driver getInst]
+          if {[[$source getMaster] isSequential]} {
+            dict set found [$source getName] $source
+          } else {
+            lappend next $source
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  dict values $found
+}
+
+# Each SRAM is tapped from the ungated tree net near it whose arrival, through the SRAM's own
+# buffer, comes closest to $sram_clock_lead ps ahead of the median clock arrival of the registers
+# that drive its inputs. On the nearest leaf net the SRAMs were clocked about 60 ps after those
+# registers, and since the SRAM's view asks 50 ps of hold, every address, data and mask input took a
+# chain of hold cells. The lead also gives the read path, the slice's longest, that much more time.
+# The nets nearest in time by the buffer's usual delay are tried in turn, with their wire.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$sram_tap_reach * $dbu}]
+foreach iterm $sram_clock_pins {
+  set macro [[$iterm getInst] getName]
+  set arrivals [lmap register [input_registers [$iterm getInst]] {
+    get_property [get_pins [$register getName]/CLK] arrival_max_rise }]
+  if {![llength $arrivals]} { error "$macro: no register drives its inputs" }
+  set arrivals [lsort -real $arrivals]
+  set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $sram_clock_lead}]
+  lassign [$iterm getAvgXY] found x y
+
+  set candidates [lrange [taps_in_time $ungated_nets $x $y $reach [expr {$target - $sram_buffer_delay}]] \
+    0 [expr {$sram_tap_tries - 1}]]
+  if {![llength $candidates]} { error "$macro: no ungated clock net within $sram_tap_reach um" }
+  $iterm connect [lindex $candidates 0]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $macro/clk] \
+    -buffer_name ${macro}_clock_buffer -net_name ${macro}_clock
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} { set buffer_input [[$term getInst] findITerm A] }
+  }
+  set best [tap_in_time $buffer_input $macro/clk $candidates $target]
+  set arrival [get_property [get_pins $macro/clk] arrival_max_rise]
+  puts [format "%s/clk on %s: %.1f ps, aimed at %.1f ps, %.1f ps before its input registers (median of %d)" \
+    $macro [$best getName] $arrival $target $sram_clock_lead [llength $arrivals]]
+}
+
+source $flow_dir/scan_restitch.tcl
 
 # Scan enable and test mode are left free here, so that hold repair also covers the shift paths,
 # which the functional constraints would hold off.
 unset_case_analysis [get_ports {scan_en test_mode}]
+source [file dirname [info script]]/port_hold.tcl
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -40,18 +40,25 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*_sync_reg[0]* *sync0*}
+set scan_arrival_step 12
 
 # clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx8_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_gate_master ICGx1
+set clock_gate_reach 10
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_tap_reach 100
+set sram_buffer_delay 40
+set sram_tap_tries 10
+set sram_clock_lead 15
 
 # repair, in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
+set port_hold_margin 8
 
 # routing
 set min_clock_layer M3
@@ -65,4 +72,4 @@ foreach vt {R L SL} {
 
 # repair on the routed database, in ps
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 4

@@ -49,8 +49,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source [file dirname [info script]]/port_hold.tcl
 
 estimate_parasitics -placement
+source $flow_dir/scan_restitch.tcl
+
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
