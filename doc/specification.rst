@@ -332,7 +332,11 @@ Scan and clock gating
 Every register is a mux-D scan flop, swapped in after the floorplan and stitched
 by location after global placement. The slice has 8 chains; the top has four
 chains of its own ``clk`` registers and one of its ``pclk`` registers. No chain
-ends on the first stage of a synchronizer. Clock gates (``dir_clock_gate``, the
+ends on the first stage of a synchronizer. Once the clock tree is built, each
+chain keeps its flops and both ends and is walked again in falling order of
+clock arrival, in steps of 12 ps in the slice and 20 ps at the top, so that a
+stitch captures at most one step later than it launches and the shift paths
+need hold cells only where a step is crossed. Clock gates (``dir_clock_gate``, the
 kit's ICG cell with its test enable on ``scan_en``) gate every register bank that
 has an enable: each table entry, each pipeline stage and each output register.
 
@@ -380,9 +384,14 @@ derives the top's grid.
 Clock
 -----
 
-The slice's tree is built from the ``clk`` pin at the middle of the spine edge,
-and each macro clock pin is hung on the register tree after it is built, through
-a buffer of its own on the leaf net of the nearest ungated register. At the top
+The slice's tree is built from the ``clk`` pin at the middle of the spine edge
+with buffers of four to twelve times the unit drive, each sized for its load,
+after every clock gate is moved to the centre of its registers. Each macro clock
+pin is hung on the register tree after it is built, through a buffer of its
+own, on the ungated tree net within 100 um whose arrival brings the macro's
+clock 15 ps ahead of the median arrival of the registers that drive its inputs.
+The macro's view asks 50 ps of hold at every input, and the lead also gives the
+read path, the slice's longest, more time. At the top
 the tree taps each slice clock pin earlier than the top registers by the slice's
 mean register latency (226.5 ps at SS), which the slice's views give as their
 clock tree path.
