@@ -336,7 +336,9 @@ ends on the first stage of a synchronizer. Once the clock tree is built, each
 chain keeps its flops and both ends and is walked again in falling order of
 clock arrival, in steps of 12 ps in the slice and 20 ps at the top, so that a
 stitch captures at most one step later than it launches and the shift paths
-need hold cells only where a step is crossed. Clock gates (``dir_clock_gate``, the
+need hold cells only where a step is crossed. At the top, whose tree spreads
+its arrivals over 100 ps, the chain's earliest flop leads it, so that the scan
+input's hold is set by an early clock. Clock gates (``dir_clock_gate``, the
 kit's ICG cell with its test enable on ``scan_en``) gate every register bank that
 has an enable: each table entry, each pipeline stage and each output register.
 

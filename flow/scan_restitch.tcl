@@ -57,6 +57,13 @@ foreach head $heads {
   set order [lmap entry $ranked { lindex $entry 0 }]
   lappend order $tail
 
+  # At the top the tree's arrivals spread over 100 ps, and the scan input's hold is set by the clock
+  # of the chain's first flop, so the earliest flop leads there and only its own stitch crosses back.
+  if {[info exists scan_head_earliest] && $scan_head_earliest} {
+    set order [linsert [lrange $order 0 end-2] 0 [lindex $order end-1]]
+    lappend order $tail
+  }
+
   set head_net [[$head findITerm SI] getNet]
   set previous ""
   foreach inst $order {

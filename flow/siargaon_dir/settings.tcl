@@ -44,6 +44,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {*.first_stage*}
 set scan_arrival_step 20
+set scan_head_earliest 1
 
 # clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_SL
@@ -61,7 +62,7 @@ set clock_max_skew 35
 # repair, in ps
 set setup_margin 50
 set hold_margin 3
-set port_hold_margin 8
+set port_hold_margin 40
 set port_hold_extra 50
 
 # routing
@@ -76,4 +77,4 @@ foreach vt {R L SL} {
 
 # repair on the routed database, in ps
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 4
