@@ -47,7 +47,9 @@ def show(value):
 
 def compare(label, project, handoff, tolerance):
     """(problems, compared setup, compared hold, untimed, worst difference)"""
+    # checks that one side lacks come first, ahead of any layout's small differences
     problems = []
+    differences = []
     for port in sorted(set(project) ^ set(handoff)):
         problems.append(f"{label}: {port} is timed in only one of the two sessions")
     compared = {side: 0 for side in SIDES}
@@ -68,9 +70,9 @@ def compare(label, project, handoff, tolerance):
             difference = abs(after - before)
             worst = max(worst, difference)
             if difference > tolerance:
-                problems.append(f"{label}: {port} {side} slack {show(before)} with the project's constraints, "
-                                f"{show(after)} with the hand-off SDC")
-    return problems, compared["setup"], compared["hold"], untimed, worst
+                differences.append(f"{label}: {port} {side} slack {show(before)} with the project's constraints, "
+                                   f"{show(after)} with the hand-off SDC")
+    return problems + differences, compared["setup"], compared["hold"], untimed, worst
 
 
 def rst_table(header, rows):
