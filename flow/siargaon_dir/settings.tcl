@@ -77,4 +77,4 @@ foreach vt {R L SL} {
 
 # repair on the routed database, in ps
 set eco_setup_margin 5
-set eco_hold_margin 4
+set eco_hold_margin 8
