@@ -76,5 +76,5 @@ foreach vt {R L SL} {
 }
 
 # repair on the routed database, in ps
-set eco_setup_margin 5
-set eco_hold_margin 8
+set eco_setup_margin 40
+set eco_hold_margin 20
