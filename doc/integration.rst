@@ -116,8 +116,8 @@ Clock
 
 ``clk`` enters at the spine end. The top's tree taps each slice clock pin
 earlier than the top's registers by the slice's mean register latency, which
-the slice's timing views give as their clock tree path: 226.5 ps at SS, 177.2
-ps at TT and 151.6 ps at FF. The port budgets count from that mean, so that a
+the slice's timing views give as their clock tree path: 235.7 ps at SS, 178.3
+ps at TT and 146.9 ps at FF (release 1.1). The port budgets count from that mean, so that a
 slice's port registers and the top's registers beside them clock together.
 ``pclk`` reaches only the top's APB block.
 
@@ -340,7 +340,7 @@ at the slice pins and the clock taps above are not estimates.
 Open items
 ----------
 
-The project's list of pending sign-off misses is empty at release 1.0 (run 10), in which both levels had SIGNOFF PASS with the sign-off's release bars. The figures
+The project's list of pending sign-off misses is empty. Release 1.0 (run 10) is the last release signed off at both levels with the sign-off's release bars; release 1.1 is not yet cut, and its state is given on the project's front page. The figures
 that rest on the typical-only SRAM model (see Estimates) stay estimates.
 The other limits of what was checked (sampled DRC windows, LVS by tracing
 without device extraction, mutant survivors, compare points resting on random

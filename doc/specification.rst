@@ -395,5 +395,5 @@ clock 15 ps ahead of the median arrival of the registers that drive its inputs.
 The macro's view asks 50 ps of hold at every input, and the lead also gives the
 read path, the slice's longest, more time. At the top
 the tree taps each slice clock pin earlier than the top registers by the slice's
-mean register latency (226.5 ps at SS), which the slice's views give as their
+mean register latency (235.7 ps at SS), which the slice's views give as their
 clock tree path.

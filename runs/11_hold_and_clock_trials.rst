@@ -163,7 +163,29 @@ H slice; new top flow, slice clock pins tapped by       -85.1  +5.5   +13.8   --
 arrival (a clock tree path misread first)
 final slice before its routed hold margin was raised;   -5.1   +47.5  +27.6   1,203
 new top flow
+final slice; new top flow                               -3.9   +50.3  +50.4   447
+final slice; chains led by their earliest flop, 40 ps   -3.9   +50.3  +50.4   453
+at the ports, routed hold margin 4 ps
+the same, routed hold margin 8 ps                       -3.9   +50.3  +50.4   504
 ======================================================= ====== ====== ======= =====
+
+On the final slice the top's setup stood, and sign-off (``--only
+slack,electrical``) passed setup at +47.9 ps but not hold:
+
+- ``scan_in[8]`` into the first flop of chain 8 missed by 27.4 ps at FF.
+  Walking the chain by falling arrival had put its latest flop first, behind a
+  scan input whose budget counts from the mean. The top's chains now start
+  with their earliest flop.
+- ``d2d_req1_flit[29]`` into ``u_router.lane1_flit_q[29]`` missed by 22.6 ps at
+  SS, against the flow's own reading of the port with its 8 ps margin. The
+  layout tool credits clock reconvergence between the budgets' reference
+  register and a path's registers, which sign-off does not, and the credit is
+  larger on the top's deeper tree. The top's ports now keep 40 ps.
+- With those two changes one path still missed by 0.6 ps at FF, from
+  ``u_slice0/cpl_flit[4]`` into ``u_merge.g_buffer[0].g_slot[3].data_q[4]``,
+  with routed hold margins of 4 and then 8 ps. The flow read it at +15.3 ps:
+  sign-off's extraction put the capture clock 30 ps and the data 21 ps later.
+  The routed top now keeps 20 ps of hold, with 40 ps of setup in hand.
 
 - With the F slice, a delay cell of 90 ps at SS stood on a die-to-die input path;
   from G on, hold repair keeps the setup margin.

@@ -6,9 +6,9 @@ Every setup figure is at the SS corner (0.63 V, 100 C) with the 851 ps clock,
 designs with ideal clocks. Runs 06 and 07 are routed and extracted, in the
 functional mode.
 
-=== ============ ====== ====== ====== ======= ======== === ========== ======================
+=== ============ ====== ====== ====== ======= ======== === ========== ========================
 run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
-=== ============ ====== ====== ====== ======= ======== === ========== ======================
+=== ============ ====== ====== ====== ======= ======== === ========== ========================
 01  dir_slice    placed -35.7  -4,760 --      --       --  91,824     01_slice_first_place
 02  dir_slice    placed +50.1  0      --      --       --  61,890     02_match_loop_and_size
 02  siargaon_dir placed +90.7  0      --      --       --  13,128 own 02_match_loop_and_size
@@ -22,7 +22,10 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 09  siargaon_dir routed +53.0  0      +14.4   0        0   17,082 own 09_signoff
 10  dir_slice    routed +35.0  0      +10.0   0        0   75,995     10_release
 10  siargaon_dir routed +53.0  0      +14.4   0        0   17,082 own 10_release
-=== ============ ====== ====== ====== ======= ======== === ========== ======================
+11  dir_slice    routed +32.8  0      +4.3    0        0   67,548     11_hold_and_clock_trials
+12  dir_slice    routed +32.8  0      +4.3    0        0   67,548     12_release_run
+12  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 12_release_run
+=== ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
 
@@ -53,3 +56,12 @@ with the sign-off's release bars, then ``make views``. Its record is
 ``10_release`` and its excerpts ``10_signoff_dir_slice.txt`` and
 ``10_signoff_siargaon_dir.txt``; both levels had SIGNOFF PASS, and every figure
 equals run 09's.
+
+Run 11 is the set of trials that recovered hold cells and clock power from the
+same RTL and constraints, each built from placement on in a folder of its own;
+its row gives the last slice trial, whose layout run 12 rebuilt exactly. Run 12
+is ``make signoff`` from a clean checkout of commit 7497aee: the slice's whole
+sign-off passed every check but ``record``, whose file still held release
+1.0's figures, and the top was then judged in a run of its own on the same
+build. Its record is ``12_release_run`` and its excerpts
+``12_signoff_dir_slice.txt`` and ``12_signoff_siargaon_dir.txt``.
