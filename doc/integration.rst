@@ -6,7 +6,9 @@ instances of one hardened ``dir_slice`` around a routing spine. The die-to-die
 adapter abuts the bottom (spine) end of the top, where the ``d2d_``, APB, test,
 clock and reset pins are. The mesh routers sit beyond the left and right die
 edges, facing each slice's outer edge. Layout figures below are those of the
-slice of run 06 and the top of run 07, both routed and extracted.
+slice of run 06 and the top of run 07, both routed and extracted, unless they
+name another run; the outline, pins and supply grid are the same in release
+1.1 (run 13), and the power and drop figures below are release 1.1's.
 
 Slice outline and pins
 ----------------------
@@ -97,19 +99,20 @@ M9     vertical bundles of five 2.0 um    40 um a rail,  the top's supply pins, 
                                           20 um apart
 ====== ======================== ========= ============== ==========================================
 
-One slice draws 75.7 mW on the slice workload at 851 ps in the typical corner,
-from the slice's whole sign-off run of run 07. That is 108 mA at the corner's
-0.70 V, 58.6 mW of it in the eight SRAMs. The four slices draw 303 mW, and the
-top with its own logic 308.6 mW (sign-off of the top, run 07). The slice's own
-static drop is 0.68% on VDD (4.8 mV) and 0.50% on VSS against its 1% share of
-the 3% limit. These power and drop figures are estimates (see Estimates).
+One slice draws 73.6 mW on the slice workload at 851 ps in the typical corner,
+from the slice's whole sign-off of run 13 (release 1.1). That is 105 mA at the
+corner's 0.70 V, 58.6 mW of it in the eight SRAMs. The four slices draw
+294.3 mW, and the top with its own logic 300.3 mW (sign-off of the top, run
+13). The slice's own static drop is 0.49% on VDD (3.4 mV) and 0.43% on VSS
+against its 1% share of the 3% limit. These power and drop figures are
+estimates (see Estimates).
 
 The integrator must place the bumps of each rail on a 40 um grid, the rows 20 um
 above the top's lower edge and the columns of the two rails 20 um apart with a
 VDD column on the top's vertical centre line, since the M8 straps and the M9
 bundles follow that grid. With each bump taken as a 16 um pad, the top's own
-static drop is 0.95% on VDD and 0.78% on VSS, so the sum with the slice's drop
-is 1.63% and 1.28% against 3% (run 08).
+static drop is 1.13% on VDD and 1.08% on VSS, so the sum with the slice's drop
+is 1.62% and 1.51% against 3% (run 13).
 
 Clock
 -----
@@ -340,7 +343,8 @@ at the slice pins and the clock taps above are not estimates.
 Open items
 ----------
 
-The project's list of pending sign-off misses is empty. Release 1.0 (run 10) is the last release signed off at both levels with the sign-off's release bars; release 1.1 is not yet cut, and its state is given on the project's front page. The figures
+The project's list of pending sign-off misses is empty. Release 1.1 (run 13, commit fab2655) is signed off at both levels with the
+sign-off's release bars, as release 1.0 (run 10, commit e38f034) was. The figures
 that rest on the typical-only SRAM model (see Estimates) stay estimates.
 The other limits of what was checked (sampled DRC windows, LVS by tracing
 without device extraction, mutant survivors, compare points resting on random

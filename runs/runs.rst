@@ -25,6 +25,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 11  dir_slice    routed +32.8  0      +4.3    0        0   67,548     11_hold_and_clock_trials
 12  dir_slice    routed +32.8  0      +4.3    0        0   67,548     12_release_run
 12  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 12_release_run
+13  dir_slice    routed +32.8  0      +4.3    0        0   67,548     13_release
+13  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 13_release
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -65,3 +67,10 @@ sign-off passed every check but ``record``, whose file still held release
 1.0's figures, and the top was then judged in a run of its own on the same
 build. Its record is ``12_release_run`` and its excerpts
 ``12_signoff_dir_slice.txt`` and ``12_signoff_siargaon_dir.txt``.
+
+Run 13 is release 1.1: ``make signoff`` from a clean checkout of commit
+fab2655 with the sign-off's release bars, then ``make views``. Both levels had
+SIGNOFF PASS, and every figure of both levels' sign-off equals run 12's. Its
+record is ``13_release``, its excerpts ``13_signoff_dir_slice.txt`` and
+``13_signoff_siargaon_dir.txt``, and the views' MANIFEST
+``13_views_MANIFEST.txt``.
