@@ -114,7 +114,7 @@ the placed databases.
 Views
 -----
 
-``make views`` wrote 26 files and the MANIFEST under ``build/views`` (415 MB),
+``make views`` wrote 25 files and the MANIFEST under ``build/views`` (415 MB),
 none empty, each read back once:
 
 - ``dir_slice/``: ``dir_slice.lef``, ``dir_slice_ss.lib``, ``dir_slice_tt.lib``,

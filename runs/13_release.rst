@@ -7,7 +7,8 @@ folder, followed by ``make views THREADS=8 HANDOFF_JOBS=8`` in the same
 checkout. The design, flow and constraints are those of run 12 (commit
 7497aee); commit fab2655 adds only run 12's record and the renewed
 ``runs/signoff.csv``. Every layout stage rebuilt the same databases: each
-figure of both levels' ``report.json`` equals run 12's.
+figure of both levels' ``report.json`` equals run 12's, except the seconds
+that the RTL simulation took (98 figures of the slice, 115 of the top).
 
 =================================================== ======= ==============================
 step                                                minutes result

@@ -70,7 +70,14 @@ build. Its record is ``12_release_run`` and its excerpts
 
 Run 13 is release 1.1: ``make signoff`` from a clean checkout of commit
 fab2655 with the sign-off's release bars, then ``make views``. Both levels had
-SIGNOFF PASS, and every figure of both levels' sign-off equals run 12's. Its
+SIGNOFF PASS, and every figure of both levels' sign-off but the RTL
+simulation's run time equals run 12's. Its
 record is ``13_release``, its excerpts ``13_signoff_dir_slice.txt`` and
 ``13_signoff_siargaon_dir.txt``, and the views' MANIFEST
 ``13_views_MANIFEST.txt``.
+
+Run 14 rebuilt release 1.0 after release 1.1 was cut: ``make signoff`` and
+``make views`` from a clean checkout of commit e38f034 with an empty build
+folder. Both levels had SIGNOFF PASS with the release bars, and every figure
+of both levels' sign-off but the RTL simulation's run time equals run 10's. Its
+record is ``14_release_1_0``.
