@@ -19,6 +19,13 @@ layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_spla
 timing_view = openroad -threads 1 -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -n 20 $(2); false; }
 
+# $(call extract,script,log): parasitics of a routed layout, extracted from its DEF
+# The routed layouts are extracted by OpenROAD, as sign-off extracts them. The layout tool's own
+# extraction of release 1.1 read the hold slack at FF of the top's 200 worst ends up to 15.8 ps better
+# than sign-off's.
+extract = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -n 20 $(2); false; }
+
 # $(call check,script,log,words): one of the project's own checks on a database or a DEF
 check = CHECK_ARGS="$(3)" laypnr -threads 1 -no_splash -exit $(1) > $(2) 2>&1; \
 	status=$$?; grep -E '^(CHECK|FAIL)' $(2); exit $$status
