@@ -478,4 +478,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-include mk/coverage.mk mk/netsim.mk mk/equiv.mk mk/flat.mk mk/views.mk mk/probe.mk mk/measure.mk
+include mk/coverage.mk mk/netsim.mk mk/equiv.mk mk/flat.mk mk/views.mk mk/probe.mk mk/measure.mk mk/correlation.mk
