@@ -29,7 +29,7 @@ S_REPORTS := $(S)/reports
 S_STAMPS := $(S)/stamps
 S_ABSTRACT := $(S)/abstract
 S_SDC := constraints/dir_slice/func.sdc
-S_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/dir_slice/settings.tcl flow/dir_slice/open.tcl $(S_SDC) \
+S_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/port_budgets.tcl flow/dir_slice/settings.tcl flow/dir_slice/open.tcl $(S_SDC) \
   $(LAYOUT_HOOK_FILES)
 S_RTL := $(shell python3 scripts/rtl_files.py dir_slice rtl)
 
@@ -41,9 +41,9 @@ S_SCAN_KEY := $(call key,$(S_GPL_KEY),$(S_FLOW) flow/dir_slice/scan.tcl flow/sca
 S_PLACE_KEY := $(call key,$(S_SCAN_KEY),$(S_FLOW) flow/dir_slice/detail_place.tcl flow/port_buffers.tcl)
 S_CTS_KEY := $(call key,$(S_PLACE_KEY),$(S_FLOW) flow/dir_slice/cts.tcl flow/dir_slice/port_hold.tcl flow/clock_gates.tcl flow/scan_restitch.tcl flow/clock_taps.tcl)
 S_GRT_KEY := $(call key,$(S_CTS_KEY),$(S_FLOW) flow/dir_slice/global_route.tcl flow/dir_slice/port_hold.tcl)
-S_ROUTE_KEY := $(call key,$(S_GRT_KEY),$(S_FLOW) flow/dir_slice/detail_route.tcl)
+S_ROUTE_KEY := $(call key,$(S_GRT_KEY),$(S_FLOW) flow/dir_slice/detail_route.tcl flow/extract.tcl)
 S_ECO_KEY := $(call key,$(S_ROUTE_KEY),$(S_FLOW) flow/dir_slice/eco.tcl flow/eco_repair.tcl flow/dir_slice/port_hold.tcl)
-S_FINISH_KEY := $(call key,$(S_ECO_KEY),$(S_FLOW) flow/dir_slice/finish.tcl)
+S_FINISH_KEY := $(call key,$(S_ECO_KEY),$(S_FLOW) flow/dir_slice/finish.tcl flow/extract.tcl flow/final_report.tcl)
 S_GDS_KEY := $(call key,$(S_FINISH_KEY),scripts/def_to_gds.py)
 S_ABSTRACT_KEY := $(call key,$(S_FINISH_KEY),$(S_FLOW) flow/dir_slice/abstract.tcl flow/dir_slice/timing_view.tcl)
 
@@ -111,16 +111,20 @@ $(S_STAMPS)/8_global_route.$(S_GRT_KEY): $(S_STAMPS)/7_cts.$(S_CTS_KEY) $(call r
 	  $(call layout,flow/dir_slice/global_route.tcl,$(S_LOGS)/8_global_route.log)
 	touch $@
 
-$(S_STAMPS)/9_route.$(S_ROUTE_KEY): $(S_STAMPS)/8_global_route.$(S_GRT_KEY) $(call redo,$(S)/9_route.odb)
+# the routed wires are extracted by sign-off's rules for the repair on the routed database
+$(S_STAMPS)/9_route.$(S_ROUTE_KEY): $(S_STAMPS)/8_global_route.$(S_GRT_KEY) $(call redo,$(S)/9_route.odb $(S)/9_route.spef)
 	rm -f $(S_STAMPS)/9_route.*
 	INPUT=$(S)/8_global_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/9_route.odb \
-	  $(call layout,flow/dir_slice/detail_route.tcl,$(S_LOGS)/9_route.log)
+	  OUTPUT_DEF=$(S)/9_route.def $(call layout,flow/dir_slice/detail_route.tcl,$(S_LOGS)/9_route.log)
+	EXTRA_LEFS= INPUT_DEF=$(S)/9_route.def OUTPUT_SPEF=$(S)/9_route.spef \
+	  $(call extract,flow/extract.tcl,$(S_LOGS)/9_extract.log)
 	touch $@
 
 # the last misses are repaired on the routed database, at SS and FF
 $(S_STAMPS)/10_eco.$(S_ECO_KEY): $(S_STAMPS)/9_route.$(S_ROUTE_KEY) $(call redo,$(S)/10_eco.odb)
 	rm -f $(S_STAMPS)/10_eco.*
-	CORNERS="SS FF" INPUT=$(S)/9_route.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/10_eco.odb \
+	CORNERS="SS FF" INPUT=$(S)/9_route.odb INPUT_SPEF=$(S)/9_route.spef SDC=$(S_SDC) REPORTS=$(S_REPORTS) \
+	  OUTPUT=$(S)/10_eco.odb \
 	  $(call layout,flow/dir_slice/eco.tcl,$(S_LOGS)/10_eco.log)
 	touch $@
 
@@ -129,8 +133,12 @@ S_FINAL := $(S)/final.odb $(S)/final.def $(S)/final.v $(S)/final.spef
 $(S_STAMPS)/11_finish.$(S_FINISH_KEY): $(S_STAMPS)/10_eco.$(S_ECO_KEY) $(call redo,$(S_FINAL))
 	rm -f $(S_STAMPS)/11_finish.*
 	INPUT=$(S)/10_eco.odb SDC=$(S_SDC) REPORTS=$(S_REPORTS) OUTPUT=$(S)/final.odb \
-	  OUTPUT_DEF=$(S)/final.def OUTPUT_NETLIST=$(S)/final.v OUTPUT_SPEF=$(S)/final.spef \
+	  OUTPUT_DEF=$(S)/final.def OUTPUT_NETLIST=$(S)/final.v \
 	  $(call layout,flow/dir_slice/finish.tcl,$(S_LOGS)/11_finish.log)
+	EXTRA_LEFS= INPUT_DEF=$(S)/final.def OUTPUT_SPEF=$(S)/final.spef \
+	  $(call extract,flow/extract.tcl,$(S_LOGS)/11_extract.log)
+	LEVEL=dir_slice CORNERS="SS FF" INPUT=$(S)/final.odb INPUT_SPEF=$(S)/final.spef SDC=$(S_SDC) REPORTS=$(S_REPORTS) \
+	  $(call layout,flow/final_report.tcl,$(S_LOGS)/11_report.log)
 	touch $@
 
 # the GDS is merged from the DEF and the cells' own layouts; the SRAM has none and stays empty
@@ -205,7 +213,7 @@ T_LOGS := $(T)/logs
 T_REPORTS := $(T)/reports
 T_STAMPS := $(T)/stamps
 T_SDC := constraints/siargaon_dir/func.sdc
-T_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/siargaon_dir/settings.tcl flow/siargaon_dir/open.tcl $(T_SDC) \
+T_FLOW := flow/asap7.tcl flow/repair_hold.tcl flow/port_budgets.tcl flow/siargaon_dir/settings.tcl flow/siargaon_dir/open.tcl $(T_SDC) \
   $(LAYOUT_HOOK_FILES)
 T_RTL := $(shell python3 scripts/rtl_files.py siargaon_dir rtl --block dir_slice)
 T_SLICE := SLICE_LEF=$(S_ABSTRACT)/dir_slice.lef SLICE_LIB=$(S_ABSTRACT)/dir_slice_ss.lib
@@ -219,9 +227,9 @@ T_PLACE_KEY := $(call key,$(T_SCAN_KEY),$(T_FLOW) flow/siargaon_dir/detail_place
 
 T_CTS_KEY := $(call key,$(T_PLACE_KEY),$(T_FLOW) flow/siargaon_dir/cts.tcl flow/siargaon_dir/port_hold.tcl flow/scan_restitch.tcl)
 T_GRT_KEY := $(call key,$(T_CTS_KEY),$(T_FLOW) flow/siargaon_dir/global_route.tcl flow/siargaon_dir/port_hold.tcl)
-T_ROUTE_KEY := $(call key,$(T_GRT_KEY),$(T_FLOW) flow/siargaon_dir/detail_route.tcl)
+T_ROUTE_KEY := $(call key,$(T_GRT_KEY),$(T_FLOW) flow/siargaon_dir/detail_route.tcl flow/extract.tcl)
 T_ECO_KEY := $(call key,$(T_ROUTE_KEY),$(T_FLOW) flow/siargaon_dir/eco.tcl flow/eco_repair.tcl flow/siargaon_dir/port_hold.tcl)
-T_FINISH_KEY := $(call key,$(T_ECO_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl)
+T_FINISH_KEY := $(call key,$(T_ECO_KEY),$(T_FLOW) flow/siargaon_dir/finish.tcl flow/extract.tcl flow/final_report.tcl)
 T_GDS_KEY := $(call key,$(T_FINISH_KEY) $(S_GDS_KEY),scripts/def_to_gds.py)
 
 top-synth: $(T_STAMPS)/1_synth.$(T_SYNTH_KEY)
@@ -287,16 +295,19 @@ $(T_STAMPS)/8_global_route.$(T_GRT_KEY): $(T_STAMPS)/7_cts.$(T_CTS_KEY) $(call r
 	  $(call layout,flow/siargaon_dir/global_route.tcl,$(T_LOGS)/8_global_route.log)
 	touch $@
 
-$(T_STAMPS)/9_route.$(T_ROUTE_KEY): $(T_STAMPS)/8_global_route.$(T_GRT_KEY) $(call redo,$(T)/9_route.odb)
+$(T_STAMPS)/9_route.$(T_ROUTE_KEY): $(T_STAMPS)/8_global_route.$(T_GRT_KEY) $(call redo,$(T)/9_route.odb $(T)/9_route.spef)
 	rm -f $(T_STAMPS)/9_route.*
 	$(T_SLICE) INPUT=$(T)/8_global_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/9_route.odb \
-	  $(call layout,flow/siargaon_dir/detail_route.tcl,$(T_LOGS)/9_route.log)
+	  OUTPUT_DEF=$(T)/9_route.def $(call layout,flow/siargaon_dir/detail_route.tcl,$(T_LOGS)/9_route.log)
+	EXTRA_LEFS=$(S_ABSTRACT)/dir_slice.lef INPUT_DEF=$(T)/9_route.def OUTPUT_SPEF=$(T)/9_route.spef \
+	  $(call extract,flow/extract.tcl,$(T_LOGS)/9_extract.log)
 	touch $@
 
 # the last misses are repaired on the routed database, at SS and FF
 $(T_STAMPS)/10_eco.$(T_ECO_KEY): $(T_STAMPS)/9_route.$(T_ROUTE_KEY) $(call redo,$(T)/10_eco.odb)
 	rm -f $(T_STAMPS)/10_eco.*
-	$(T_SLICE) CORNERS="SS FF" INPUT=$(T)/9_route.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/10_eco.odb \
+	$(T_SLICE) CORNERS="SS FF" INPUT=$(T)/9_route.odb INPUT_SPEF=$(T)/9_route.spef SDC=$(T_SDC) \
+	  REPORTS=$(T_REPORTS) OUTPUT=$(T)/10_eco.odb \
 	  $(call layout,flow/siargaon_dir/eco.tcl,$(T_LOGS)/10_eco.log)
 	touch $@
 
@@ -305,8 +316,12 @@ T_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef
 $(T_STAMPS)/11_finish.$(T_FINISH_KEY): $(T_STAMPS)/10_eco.$(T_ECO_KEY) $(call redo,$(T_FINAL))
 	rm -f $(T_STAMPS)/11_finish.*
 	$(T_SLICE) INPUT=$(T)/10_eco.odb SDC=$(T_SDC) REPORTS=$(T_REPORTS) OUTPUT=$(T)/final.odb \
-	  OUTPUT_DEF=$(T)/final.def OUTPUT_NETLIST=$(T)/final.v OUTPUT_SPEF=$(T)/final.spef \
+	  OUTPUT_DEF=$(T)/final.def OUTPUT_NETLIST=$(T)/final.v \
 	  $(call layout,flow/siargaon_dir/finish.tcl,$(T_LOGS)/11_finish.log)
+	EXTRA_LEFS=$(S_ABSTRACT)/dir_slice.lef INPUT_DEF=$(T)/final.def OUTPUT_SPEF=$(T)/final.spef \
+	  $(call extract,flow/extract.tcl,$(T_LOGS)/11_extract.log)
+	$(T_SLICE) LEVEL=siargaon_dir CORNERS="SS FF" INPUT=$(T)/final.odb INPUT_SPEF=$(T)/final.spef SDC=$(T_SDC) \
+	  REPORTS=$(T_REPORTS) $(call layout,flow/final_report.tcl,$(T_LOGS)/11_report.log)
 	touch $@
 
 $(T_STAMPS)/gds.$(T_GDS_KEY): $(T_STAMPS)/11_finish.$(T_FINISH_KEY) $(S_STAMPS)/gds.$(S_GDS_KEY) $(call redo,$(T)/final.gds)
@@ -410,7 +425,8 @@ CI_FLOW := place check:place finish:place abstract:finish top-place:abstract top
 # early sign-off of the placed levels, then the checks of each routed netlist
 CI_CHECKS_THREADS ?= 3
 CI_CHECKS := early:place equiv:finish scan-sim:finish reset-sim:finish top-early:top-place \
-	top-equiv:top-finish equiv-cases:top-finish flat-timing-listed:top-finish views-cases:top-gds measure-cases
+	top-equiv:top-finish equiv-cases:top-finish flat-timing-listed:top-finish views-cases:top-gds measure-cases \
+	correlation-cases:finish
 
 # the benches, then mutants against them; the top's mutants are the longest step of all
 CI_SLICE_THREADS ?= 3

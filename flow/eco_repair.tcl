@@ -1,12 +1,9 @@
-# The timer takes the routed wires' parasitics by SPEF. Changed nets are routed again around the rest.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# The timer takes the routed wires' parasitics from their extraction by sign-off's rules. Changed
+# nets are routed again around the rest.
+read_spef $::env(INPUT_SPEF)
+read_port_budgets $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $flow_dir/$design/port_hold.tcl
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $reports/eco_before.spef
-read_spef $reports/eco_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -19,10 +16,3 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
 check_antennas -report_file $reports/eco_antenna.rpt
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $reports/eco_after.spef
-read_spef $reports/eco_after.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1

@@ -19,10 +19,9 @@ foreach corner {SS FF} {
   foreach view $block_views { lappend views [string map [list CORNER [string tolower $corner]] $view] }
   foreach lib [concat $libs($corner) $views] { read_liberty -corner $corner $lib }
 }
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 read_spef $spef
+source $flow_dir/port_budgets.tcl
+read_port_budgets $sdc
 set block [ord::get_db_block]
 
 # constraints

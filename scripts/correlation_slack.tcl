@@ -20,12 +20,9 @@ set ::env(SDC) [file dirname $flow_dir]/constraints/$level/func.sdc
 if {$level eq "siargaon_dir"} { set ::env(SLICE_LIB) $slice_views/dir_slice_ss.lib }
 source $flow_dir/$level/open.tcl
 
-# The constraints are read again after the parasitics, as sign-off reads them, so that the port
-# budgets' reference register is picked on the routed clock tree.
+# the constraints after the parasitics, with the port budgets as the flow reads them
 if {[catch {read_spef $spef} message]} { stop "$spef: $message" }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_port_budgets $::env(SDC)
 
 # endpoint slacks
 # Times are in ps, as the constraints give them, and every line of the report must be read.

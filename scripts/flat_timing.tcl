@@ -101,9 +101,16 @@ if {$extracted} {
 # constraints
 # Both levels carry built clock trees once routed. The top's constraints place their port budgets
 # against the mean clock arrival only when told that the tree is built.
-if {$extracted} { set ::clock_tree_built 1 }
-read_sdc $::env(SDC)
-if {$extracted} { set_propagated_clock [all_clocks] }
+# In the layout tool's timer the output budgets are given again as sign-off reads them (see the
+# flow's port budgets); OpenROAD's own timer reads them as sign-off does.
+if {$extracted && [info commands ::sta::set_input_delay_cmd] eq ""} {
+  source $flow_dir/port_budgets.tcl
+  read_port_budgets $::env(SDC)
+} else {
+  if {$extracted} { set ::clock_tree_built 1 }
+  read_sdc $::env(SDC)
+  if {$extracted} { set_propagated_clock [all_clocks] }
+}
 
 # The top's constraints see each slice as a black box and so derate no macro. The SRAM has a
 # typical view only, so it gets the slice's own 10% here.

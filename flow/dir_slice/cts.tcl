@@ -23,10 +23,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets $::env(SDC)
 
 source $flow_dir/clock_taps.tcl
 set ungated_nets [ungated_tree_nets $clock_net]
@@ -91,6 +90,11 @@ foreach iterm $sram_clock_pins {
 }
 
 source $flow_dir/scan_restitch.tcl
+
+# port budgets against the tapped tree
+# The SRAM taps load the leaf nets, so the register nearest the mean clock arrival is found again.
+estimate_parasitics -placement
+read_port_budgets $::env(SDC)
 
 # Scan enable and test mode are left free here, so that hold repair also covers the shift paths,
 # which the functional constraints would hold off.

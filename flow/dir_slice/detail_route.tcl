@@ -10,3 +10,4 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
 check_antennas -report_file $reports/antenna.rpt
 write_db $::env(OUTPUT)
+write_def $::env(OUTPUT_DEF)

@@ -27,4 +27,5 @@ read_sdc $::env(SDC)
 source $rc_script
 set_dont_use $dont_use_cells
 source $flow_dir/repair_hold.tcl
+source $flow_dir/port_budgets.tcl
 if {[info exists from_db]} { set_routing_layers -signal $min_signal_layer-$max_signal_layer }

@@ -58,7 +58,7 @@ set sram_clock_lead 15
 # repair, in ps
 set setup_margin 10
 set hold_margin 3
-set port_hold_margin 8
+set port_hold_margin 1
 
 # routing
 set min_clock_layer M3
@@ -72,4 +72,4 @@ foreach vt {R L SL} {
 
 # repair on the routed database, in ps
 set eco_setup_margin 5
-set eco_hold_margin 4
+set eco_hold_margin 2

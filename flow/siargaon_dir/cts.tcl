@@ -39,9 +39,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_port_budgets $::env(SDC)
 
 # Scan enable and test mode are left free here, so that hold repair also covers the shift paths,
 # which the functional constraints would hold off.

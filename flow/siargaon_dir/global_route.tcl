@@ -2,18 +2,19 @@ set from_db $::env(INPUT)
 source [file dirname [info script]]/open.tcl
 set reports $::env(REPORTS)
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
-source [file dirname [info script]]/port_hold.tcl
-
 # routing resources
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# port budgets on the routed clock wires
+read_port_budgets $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+source [file dirname [info script]]/port_hold.tcl
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $setup_margin

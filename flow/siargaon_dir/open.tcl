@@ -29,6 +29,7 @@ read_sdc $::env(SDC)
 source $rc_script
 set_dont_use $dont_use_cells
 source $flow_dir/repair_hold.tcl
+source $flow_dir/port_budgets.tcl
 if {[info exists from_db]} { set_routing_layers -signal $min_signal_layer-$max_signal_layer }
 
 # M7 strap pairs

@@ -1,23 +1,17 @@
-# Hold at the ports is repaired with $port_hold_margin beyond the budget. The budgets count from the
-# register nearest the mean clock arrival, which sign-off finds at each corner alone and a session
-# with several corners finds over all of them.
+# Hold at the ports is repaired with $port_hold_margin beyond the budget.
 set port_edge [at_mean_arrival clk]
 set pclk_port_edge [at_mean_arrival pclk]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
   if {$name in {rst_n presetn scan_en test_mode}} continue
-  set edge [expr {[string match apb_* $name] || $name in {scan_in[12] scan_out[12]} ? $pclk_port_edge : $port_edge}]
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$edge -min -$port_hold_margin $port
-  } else {
-    set_output_delay {*}$edge -min -$port_hold_margin $port
-  }
+  set edge [expr {[string match apb_* $name] || $name eq "scan_in[12]" ? $pclk_port_edge : $port_edge}]
+  set_input_delay {*}$edge -min -$port_hold_margin $port
 }
+foreach port [all_outputs] { output_hold_margin $port $port_hold_margin }
 
 # The top's own scan outputs are repaired for hold with extra margin. Each is one register and a
 # port buffer, and flat timing takes their reference from a register inside a slice, which the tree
 # clocks about 40 ps later at FF than the top's own reference register, so the top's view
 # overstates their hold slack by that much. The other outputs have logic or a longer wire in front
 # of the port and meet flat hold without it.
-set top_scan_out [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay {*}$port_edge -min -$port_hold_extra $top_scan_out
+foreach port [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}] { output_hold_margin $port $port_hold_extra }

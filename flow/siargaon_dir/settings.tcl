@@ -62,7 +62,7 @@ set clock_max_skew 35
 # repair, in ps
 set setup_margin 50
 set hold_margin 3
-set port_hold_margin 40
+set port_hold_margin 1
 set port_hold_extra 50
 
 # routing
@@ -77,4 +77,4 @@ foreach vt {R L SL} {
 
 # repair on the routed database, in ps
 set eco_setup_margin 40
-set eco_hold_margin 20
+set eco_hold_margin 3
