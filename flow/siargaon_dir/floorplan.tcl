@@ -118,5 +118,41 @@ puts [format "floorplan: die %.3f x %.3f um, slices at x %.3f and %.3f, y %.3f a
 
 source $flow_dir/scan_swap.tcl
 
+# die-to-die port registers
+# Every register that a d2d_ input reaches, or that drives a d2d_ output, is held to the bottom rows
+# of the spine, beside the adapter's pins. Left free, the lane registers followed the queues up the
+# spine, and by a different distance with each slice view. The group is filled after the scan swap,
+# because the swap replaces each flop with a new instance that belongs to no group.
+set d2d_inputs [get_ports -filter "direction == input" d2d_*]
+set d2d_outputs [get_ports -filter "direction == output" d2d_*]
+set d2d_registers {}
+foreach cell [concat [get_fanout -from $d2d_inputs -endpoints_only -only_cells] \
+  [get_fanin -to $d2d_outputs -startpoints_only -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} continue
+  if {[string match ${scan_master}_* [[$inst getMaster] getName]]} { lappend d2d_registers $inst }
+}
+set d2d_registers [lsort -unique $d2d_registers]
+if {[llength $d2d_registers] == 0} { error "no register found behind the d2d_ ports" }
+
+# The registers take their share of the region's rows, and the port buffers and the hash and
+# merge logic in front of them take the rest of the placement density.
+set register_area 0.0
+foreach inst $d2d_registers {
+  set master [$inst getMaster]
+  set register_area [expr {$register_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set d2d_rows [expr {int(ceil($register_area / ($d2d_register_share * ($east_x - $spine_x) * $row_height)))}]
+set d2d_top [expr {$d2d_rows * $row_height}]
+if {$d2d_top > $lower_y} { error "the d2d_ region reaches $d2d_top um, above the slices' lower edge at $lower_y um" }
+
+set region [odb::dbRegion_create $block d2d_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $spine_x 0 $east_x $d2d_top] { ord::microns_to_dbu $value }]
+set group [odb::dbGroup_create $region d2d_ports]
+foreach inst $d2d_registers { $group addInst $inst }
+puts [format "d2d_ports region: %d registers, %.1f um2, %d rows, %.3f x %.3f um" \
+  [llength $d2d_registers] $register_area $d2d_rows [expr {$east_x - $spine_x}] $d2d_top]
+
 report_design_area
 write_db $::env(OUTPUT)
