@@ -135,8 +135,9 @@ foreach cell [concat [get_fanout -from $d2d_inputs -endpoints_only -only_cells] 
 set d2d_registers [lsort -unique $d2d_registers]
 if {[llength $d2d_registers] == 0} { error "no register found behind the d2d_ ports" }
 
-# The registers take their share of the region's rows, and the port buffers and the hash and
-# merge logic in front of them take the rest of the placement density.
+# The placer keeps every other cell out of a region, but the hold cells that repair puts in front of
+# these registers join their group, and at ports this close to their pins they outnumber the
+# registers. The registers therefore fill only their share of the region's rows.
 set register_area 0.0
 foreach inst $d2d_registers {
   set master [$inst getMaster]
