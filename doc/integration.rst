@@ -67,8 +67,11 @@ spine end                     14.976 high      the 444 spine-end pins on M3 and 
 far end                       4.932 high       fill, decap and tap cells only
 ============================= ================ =================================================
 
-Queue ``n`` is held to the half of the spine beside slice ``n``, in a region
-110 um high centred on the slice. No standard cell is placed within 1.08 um of
+The registers behind the die-to-die ports (the router's lanes and credit
+registers and the completion merge's output lanes) are held to the bottom
+10.26 um of the spine, beside the adapter's pins, in a region sized so that
+they fill 30% of its rows. The rest of the top's logic is placed freely in the
+spine. No standard cell is placed within 1.08 um of
 a slice's spine or outer edge or within two rows (0.54 um) of its other edges.
 Spine-end pins are kept clear of the M7 strap pairs, whose via stacks stand on
 the bottom row's rail. The top routes signals on M2 to M7.

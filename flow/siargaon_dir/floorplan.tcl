@@ -41,32 +41,6 @@ foreach {name x y orient} [list \
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# queue regions
-# The registers of queue n are held to the half of the spine beside the middle of slice n, where its
-# spine-edge pins are. Left free, the placer pulls the upper queues down to the lane registers at the
-# spine end, and a region of the slice's full height stretches the queue's read mux.
-set spine_middle [expr {$spine_x + $spine_width / 2}]
-set lower_band [expr {$lower_y + ($slice_height - $queue_height) / 2}]
-set upper_band [expr {$upper_y + ($slice_height - $queue_height) / 2}]
-foreach {queue box} [list \
-  u_queue0 [list $spine_middle $lower_band $east_x [expr {$lower_band + $queue_height}]] \
-  u_queue1 [list $spine_middle $upper_band $east_x [expr {$upper_band + $queue_height}]] \
-  u_queue2 [list $spine_x $lower_band $spine_middle [expr {$lower_band + $queue_height}]] \
-  u_queue3 [list $spine_x $upper_band $spine_middle [expr {$upper_band + $queue_height}]]] {
-  set region [odb::dbRegion_create $block $queue]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
-  set group [odb::dbGroup_create $region $queue]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $queue.* [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} { error "no register of $queue found for its region" }
-}
-
 # mesh pins
 # Each mesh port takes the layer and height of the slice pin that it feeds, on the die edge beside it.
 foreach bterm [$block getBTerms] {

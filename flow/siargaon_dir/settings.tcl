@@ -8,7 +8,6 @@ set slice_channel 12.0
 set spine_end_margin 15.12
 set far_end_margin 4.86
 set pin_step 0.192
-set queue_height 110.0
 set d2d_register_share 0.3
 set spine_end_span 45.0
 set mesh_pin_length 0.4
