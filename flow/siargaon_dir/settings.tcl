@@ -64,6 +64,7 @@ set setup_margin 50
 set hold_margin 3
 set port_hold_margin 1
 set port_hold_extra 50
+set mesh_input_hold_extra 10
 
 # routing
 set min_clock_layer M3
