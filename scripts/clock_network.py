@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import json
 import math
 import os
@@ -255,7 +256,7 @@ def measure_slew(design, registers, arguments, workdir):
         handle.write(SLEW_SCRIPT.format(asap7=os.path.abspath(arguments.asap7), netlist=os.path.abspath(arguments.netlist),
                                         top=design.name, spef=os.path.abspath(arguments.spef),
                                         sdc=os.path.abspath(arguments.sdc), result=result,
-                                        extra=" ".join(os.path.abspath(path) for path in arguments.liberty)))
+                                        extra=" ".join(liberty_for(arguments, "SS"))))
     with open(os.path.join(workdir, "slews.log"), "w") as log:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
                                 stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode
@@ -275,6 +276,163 @@ def measure_slew(design, registers, arguments, workdir):
     return slews
 
 
+def liberty_for(arguments, corner):
+    return [os.path.abspath(path.replace("CORNER", corner.lower())) for path in arguments.liberty]
+
+
+TAP_SCRIPT = """
+source {asap7}
+foreach lib [concat $libs({corner}) $macro_libs {extra}] {{ read_liberty $lib }}
+read_verilog {netlist}
+link_design {top}
+read_spef {spef}
+source {sdc}
+set_propagated_clock [all_clocks]
+set_cmd_units -time ps
+set listing [open {pins}]
+set out [open {result} w]
+while {{[gets $listing name] >= 0}} {{
+  set pin [get_pins $name]
+  # the slew first: an arrival asked for before any delay is computed stops the timer
+  set slew [get_property $pin slew_max]
+  puts $out "$name [get_property $pin arrival_max_rise] $slew"
+}}
+close $listing
+close $out
+"""
+
+
+def find_taps(design, nets, patterns):
+    """Nets of the designed trunk that feed the trees below it, each with the registers it clocks."""
+    trunk = {name for name in design.masters if any(fnmatch.fnmatch(name, pattern) for pattern in patterns)}
+    taps = {}
+    for net in nets:
+        drivers = design.drivers.get(net, [])
+        if not drivers or drivers[0][0] not in trunk:
+            continue
+        if all(load in trunk for load, _ in design.loads.get(net, [])):
+            continue
+        registers = []
+        blocks = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for load, pin in design.loads.get(current, []):
+                kind = design.kind(load)
+                if kind == "flop" and pin == "CLK":
+                    registers.append(load)
+                elif kind == "block":
+                    blocks.append(load)
+                elif kind == "gate" and pin == "CLK":
+                    pending.append(design.net(load, "GCLK"))
+                elif kind in ("buffer", "inverter") and pin == "A":
+                    pending.append(design.net(load, "Y"))
+        taps[net] = (drivers[0][0], registers, blocks)
+    return trunk, taps
+
+
+def time_pins(design, arguments, corner, spef, pins, workdir):
+    listing = os.path.join(workdir, f"pins_{corner}.txt")
+    result = os.path.join(workdir, f"arrivals_{corner}.txt")
+    script = os.path.join(workdir, f"arrivals_{corner}.tcl")
+    with open(listing, "w") as handle:
+        handle.write("\n".join(pins) + "\n")
+    with open(script, "w") as handle:
+        handle.write(TAP_SCRIPT.format(asap7=os.path.abspath(arguments.asap7), corner=corner,
+                                       extra=" ".join(liberty_for(arguments, corner)),
+                                       netlist=os.path.abspath(arguments.netlist), top=design.name,
+                                       spef=os.path.abspath(spef), sdc=os.path.abspath(arguments.sdc),
+                                       pins=listing, result=result))
+    with open(os.path.join(workdir, f"arrivals_{corner}.log"), "w") as log:
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
+                                stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode
+    if status != 0 or not os.path.exists(result):
+        raise InputError(f"the timer run for clock arrivals at {corner} failed (exit {status}, log {workdir}/arrivals_{corner}.log)")
+    timed = {}
+    with open(result) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 3:
+                raise InputError(f"{result}: cannot read '{line.strip()}'")
+            try:
+                timed[words[0]] = (float(words[1]), float(words[2]))
+            except ValueError:
+                raise InputError(f"{result}: {words[0]} has no arrival at {corner}")
+    missing = [pin for pin in pins if pin not in timed]
+    if missing:
+        raise InputError(f"the timer gave no arrival at {corner} for {len(missing)} pins, first {missing[0]}")
+    return timed
+
+
+def tap_figures(design, nets, registers, arguments, workdir, faults, rows):
+    trunk, taps = find_taps(design, nets, arguments.tap)
+    if not trunk:
+        faults.append(f"no instance matches the trunk patterns {', '.join(arguments.tap)}")
+        return []
+    if not taps:
+        faults.append("the trunk feeds no tree")
+        return []
+    empty = [net for net, (_, members, blocks) in taps.items() if not members and not blocks]
+    if empty:
+        faults.append(f"{len(empty)} taps clock neither a register nor a block, first {empty[0]}")
+    slices = sorted((name, pin) for net in nets for name, pin in design.loads.get(net, []) + design.floating.get(net, [])
+                    if design.kind(name) == "block" and net in nets)
+    slices = sorted(set(slices))
+    clock_pins = {name: f"{name}/CLK" for name in registers}
+    pins = sorted(set(clock_pins.values()) | {f"{name}/{pin}" for name, pin in slices}
+                  | {f"{driver}/Y" for driver, _, _ in taps.values()})
+    escaped = [pin.replace("[", "\\[").replace("]", "\\]") for pin in pins]
+    lines = []
+    tap_body = []
+    slice_body = []
+    clock_body = []
+    for corner, spef in arguments.corner:
+        timed = time_pins(design, arguments, corner, spef, escaped, workdir)
+        timed = {pin.replace("\\", ""): value for pin, value in timed.items()}
+        for net, (driver, members, _) in sorted(taps.items()):
+            if not members:
+                continue
+            arrivals = [timed[clock_pins[name]][0] for name in members]
+            slews = [timed[clock_pins[name]][1] for name in members]
+            mean = sum(arrivals) / len(arrivals)
+            tap_body.append((net, corner, len(members), f"{timed[driver + '/Y'][0]:.1f}", f"{mean:.1f}",
+                             f"{min(arrivals):.1f}", f"{max(arrivals):.1f}", f"{max(arrivals) - min(arrivals):.1f}",
+                             f"{max(slews):.1f}"))
+            rows += [("tap_insertion_ps", f"{net}/{corner}", round(mean, 2)),
+                     ("tap_skew_ps", f"{net}/{corner}", round(max(arrivals) - min(arrivals), 2)),
+                     ("tap_slew_ps", f"{net}/{corner}", round(max(slews), 2))]
+        by_clock = {}
+        for name, item in registers.items():
+            by_clock.setdefault(item["clock"], []).append(timed[clock_pins[name]][0])
+        for clock, arrivals in sorted(by_clock.items()):
+            mean = sum(arrivals) / len(arrivals)
+            clock_body.append((clock, corner, len(arrivals), f"{mean:.1f}", f"{min(arrivals):.1f}",
+                               f"{max(arrivals):.1f}", f"{max(arrivals) - min(arrivals):.1f}"))
+            rows.append(("clock_skew_ps", f"{clock}/{corner}", round(max(arrivals) - min(arrivals), 2)))
+        clk_mean = sum(by_clock.get(arguments.slice_clock, [0.0])) / max(1, len(by_clock.get(arguments.slice_clock, [])))
+        for name, pin in slices:
+            arrival, slew = timed[f"{name}/{pin}"]
+            slice_body.append((f"{name}/{pin}", corner, f"{arrival:.1f}", f"{slew:.1f}", f"{clk_mean - arrival:.1f}"))
+            rows += [("slice_pin_arrival_ps", f"{name}/{pin}/{corner}", round(arrival, 2)),
+                     ("slice_pin_slew_ps", f"{name}/{pin}/{corner}", round(slew, 2))]
+    lines += table("Registers by clock (late arrival in ps)",
+                   ["clock", "corner", "registers", "mean", "earliest", "latest", "skew"], clock_body)
+    lines += table("Clock taps (late arrival in ps)",
+                   ["tap net", "corner", "registers", "tap", "insertion", "earliest", "latest", "skew", "worst slew"],
+                   tap_body)
+    lines += table("Slice clock pins (late arrival in ps)",
+                   ["pin", "corner", "arrival", "slew", f"{arguments.slice_clock} register mean less arrival"],
+                   slice_body)
+    return lines
+
+
+def corner_spef(text):
+    corner, _, spef = text.partition("=")
+    if not corner or not spef:
+        raise argparse.ArgumentTypeError(f"'{text}' is not CORNER=SPEF")
+    return corner.upper(), spef
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the clock network of one level.")
     parser.add_argument("netlist")
@@ -290,6 +448,11 @@ def main():
     parser.add_argument("--asap7", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "asap7.tcl"))
     parser.add_argument("--workdir", default=".", help="folder for the timer run")
     parser.add_argument("--csv", help="copy of the figures as section,item,value rows")
+    parser.add_argument("--tap", action="append", default=[],
+                        help="instance pattern of the designed trunk, repeatable; its nets that feed a tree are taps")
+    parser.add_argument("--corner", action="append", default=[], type=corner_spef,
+                        help="CORNER=SPEF, repeatable: time the taps and block clock pins at that corner")
+    parser.add_argument("--slice-clock", default="clk", help="clock whose register mean the block clock pins are held to")
     arguments = parser.parse_args()
     clocks = arguments.clock or ["clk"]
 
@@ -466,6 +629,18 @@ def main():
             faults.append(str(error))
     else:
         notes.append("clock slews not timed: give --spef and --sdc")
+
+    # taps of the trunk at each corner
+    if arguments.tap:
+        if not arguments.corner or not arguments.sdc:
+            faults.append("taps need --corner and --sdc")
+        else:
+            try:
+                os.makedirs(arguments.workdir, exist_ok=True)
+                workdir = tempfile.mkdtemp(prefix="clock_taps_", dir=arguments.workdir)
+                lines += tap_figures(design, nets, registers, arguments, workdir, faults, rows)
+            except (InputError, OSError, subprocess.TimeoutExpired) as error:
+                faults.append(str(error))
 
     # power by class
     if arguments.power:
