@@ -145,6 +145,41 @@ check read +32.5 ps on the first build of trial A. Release 1.1's flow read
 +32.8 ps and sign-off +39.5 ps: its own extraction had been pessimistic for
 setup.
 
+A tree designed for the spine
+-----------------------------
+
+A script built the top's tree as a trunk: a root at the ``clk`` pin, a buffer
+every 70 um up the middle of the spine to a junction halfway between the slice
+clock pins, two arms of equal length to the slice pairs, and a ladder of ten
+buffers at the junction from which each register group (router, merge, queues,
+APB) took the rung that brought its registers nearest the mean. The tree
+builder ran only below the register taps; the leaves behind the clock gates
+were cut by the script, and a gate whose registers lay in clusters more than
+60 um apart got a copy beside each further cluster (64 gates became 83).
+Trials E1 to E3 were built on the release 1.1 flow and floorplan, E4 on trial
+D's flow and floorplan.
+
+===== ============================================== ======= ===== ====== ===== ===== ===== =====
+trial change                                         buffers hold  setup  hold  skew  port  slew
+                                                             cells SS     FF          skew  TT
+===== ============================================== ======= ===== ====== ===== ===== ===== =====
+E1    trunk, arms and ladder                         322     2,634 +37.5  +16.1 30.5  16.7  28.0
+E2    E1, bands under 8 registers joined             315     --    +26.2  +17.3 29.0  20.2  --
+E3    E2, router taps a rung ahead of the mean       315     --    +28.9  +18.6 29.7  20.0  --
+E4    E1 on trial D's flow and floorplan             --      467   +42.9  +3.1  42.8  33.7  118.2
+D     the tree builder over the whole clock          296     255   +66.7  +3.8  28.0  14.3  23.3
+===== ============================================== ======= ===== ====== ===== ===== ===== =====
+
+On the release 1.1 floorplan the trunk took the skew from 85.9 to 30.5 ps and
+the clock slew from 54.2 to 28.0 ps, but not setup: the die-to-die inputs into
+``u_router`` were padded for hold at FF by as much as their capture clock lay
+after the reference register, and the pads cost twice that at SS. E4 failed
+sign-off's clock slew limit (118.2 ps against 60). Release 1.1's skew and slew
+went with the queue regions: once they were gone (trial C), the tree
+builder alone met every figure of the plan with 296 buffers. The layout flow
+keeps the tree builder over the whole clock, and the trunk script is not
+committed. The per-tap measurement of ``scripts/clock_network.py`` stays.
+
 A floorplan that holds still
 ----------------------------
 
@@ -162,7 +197,9 @@ Failed or unchecked
 
 - A plain output budget holds at one corner only. The flow reads an output's
   hold at SS about 113 ps better and its setup at FF about 131 ps better than
-  sign-off (``scan_out[5]``); it does not check them there.
+  sign-off (``scan_out[5]``); it does not check them there. Sign-off read at
+  least +89 ps of output hold at SS (``apb_pready``) and +256 ps of output
+  setup at FF on trial D.
 - Filling the queue groups after the scan swap, so that the regions held their
   registers, gave -236.1 ps of setup at placement and stopped global routing
   with 327% congestion; the regions were dropped instead.
@@ -170,3 +207,6 @@ Failed or unchecked
   sign-off's timers on the same SPEF; it was not traced.
 - The top's standard-cell power and hold cells by class come from the record
   run, not from these trials.
+- The trunk's clock gate copies were never checked for equivalence or by the
+  netlist simulations, and its standard-cell power was not measured.
+- E4's clock slew failure was not traced.

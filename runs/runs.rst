@@ -27,6 +27,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 12  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 12_release_run
 13  dir_slice    routed +32.8  0      +4.3    0        0   67,548     13_release
 13  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 13_release
+15  dir_slice    routed +32.6  0      +2.2    0        0   --         15_correlation_and_floorplan
+15  siargaon_dir routed +66.6  0      +3.8    0        0   --         15_correlation_and_floorplan
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -81,3 +83,10 @@ Run 14 rebuilt release 1.0 after release 1.1 was cut: ``make signoff`` and
 folder. Both levels had SIGNOFF PASS with the release bars, and every figure
 of both levels' sign-off but the RTL simulation's run time equals run 10's. Its
 record is ``14_release_1_0``.
+
+Run 15 is the set of trials that brought the layout flow's timing in line with
+sign-off's: the routed databases extracted as sign-off extracts them, the port
+budgets read after the parasitics and the output budgets as sign-off reads
+them, the die-to-die registers in a region at their pins, the queue regions
+dropped, and a designed spine tree that was not kept. Its rows give the flow's
+final report of the last trial. Its record is ``15_correlation_and_floorplan``.
