@@ -1,7 +1,8 @@
 .PHONY: measure measure-cases
 
 # Hold cells by class and the clock network of each routed level, read after make signoff, whose
-# activity and power tables they split
+# activity and power tables they split. The top's taps are the tree builder's levels above its
+# leaves, timed at SS and FF with the slice clock pins.
 MEASURE := $(BUILD)/measure
 MEASURE_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 S_SIGNOFF := $(BUILD)/signoff/dir_slice
@@ -22,7 +23,9 @@ measure: $(S_STAMPS)/11_finish.$(S_FINISH_KEY) $(T_STAMPS)/11_finish.$(T_FINISH_
 	  --lef $(S_ABSTRACT)/dir_slice.lef --liberty $(S_ABSTRACT)/dir_slice_ss.lib \
 	  --activity $(T_SIGNOFF)/activity/activity.tcl --power $(T_SIGNOFF)/power/instances.tsv \
 	  --report $(T_SIGNOFF)/report.json --spef $(T_SIGNOFF)/parasitics/SS.spef --sdc $(T_SDC) \
-	  --workdir $(MEASURE)/siargaon_dir_timer --csv $(MEASURE)/siargaon_dir_clock.csv > $(MEASURE)/siargaon_dir_clock.rst
+	  --workdir $(MEASURE)/siargaon_dir_timer --csv $(MEASURE)/siargaon_dir_clock.csv \
+	  --tap 'clkbuf_[0-9]*_clk' --tap 'clkbuf_[0-9]*_pclk' \
+	  $(foreach corner,SS FF,--corner $(corner)=$(T_SIGNOFF)/parasitics/$(corner).spef) > $(MEASURE)/siargaon_dir_clock.rst
 	cat $(MEASURE)/*.rst
 
 # each measurement rejects a netlist or layout that it cannot read in full

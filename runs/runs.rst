@@ -29,6 +29,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 13  siargaon_dir routed +49.4  0      +8.2    0        0   17,454 own 13_release
 15  dir_slice    routed +32.6  0      +2.2    0        0   --         15_correlation_and_floorplan
 15  siargaon_dir routed +66.6  0      +3.8    0        0   --         15_correlation_and_floorplan
+16  dir_slice    routed +32.2  0      +1.8    0        0   --         16_development_signoff
+16  siargaon_dir routed +66.7  0      +3.8    0        0   --         16_development_signoff
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -90,3 +92,8 @@ budgets read after the parasitics and the output budgets as sign-off reads
 them, the die-to-die registers in a region at their pins, the queue regions
 dropped, and a designed spine tree that was not kept. Its rows give the flow's
 final report of the last trial. Its record is ``15_correlation_and_floorplan``.
+
+Run 16 is ``make signoff`` with ``--record`` on the development build of run
+15's last trial: SIGNOFF PASS at both levels, with the renewed
+``runs/signoff.csv``. Its rows give sign-off's figures. Its record is
+``16_development_signoff``.
