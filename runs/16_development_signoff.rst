@@ -106,5 +106,11 @@ The slice views put the slices' own insertion at 232.8 ps (SS) and 145.1 ps
 10.0 ps (FF) after the top's on average and the upper ones 13.4 and -0.8 ps;
 sign-off's port skew is 14.3 ps.
 
-Not checked in this run: the hand-off views (``make views``), and the build
-from an empty folder, which the release run does.
+``make ci`` on a clean checkout of commit df2ea8b with an empty build folder,
+on this machine's 15 cores, passed all 34 steps in 1,850 s (31 minutes); the
+longest step was the top's mutants (1,098 s). Its flows, run at 4 threads,
+wrote the same final DEF at both levels as the development build at 8, and its
+final reports read the same slack.
+
+Not checked in this run: the hand-off views (``make views``), and a whole
+sign-off of a build from an empty folder, which the release run does.
