@@ -31,6 +31,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 15  siargaon_dir routed +66.6  0      +3.8    0        0   --         15_correlation_and_floorplan
 16  dir_slice    routed +32.2  0      +1.8    0        0   --         16_development_signoff
 16  siargaon_dir routed +66.7  0      +3.8    0        0   --         16_development_signoff
+17  dir_slice    routed +32.2  0      +1.8    0        0   68,006     17_release
+17  siargaon_dir routed +66.7  0      +3.8    0        0   14,485 own 17_release
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -97,3 +99,12 @@ Run 16 is ``make signoff`` with ``--record`` on the development build of run
 15's last trial: SIGNOFF PASS at both levels, with the renewed
 ``runs/signoff.csv``. Its rows give sign-off's figures. Its record is
 ``16_development_signoff``.
+
+Run 17 is release 1.2: ``make signoff`` from a clean checkout of commit
+575bbd2 with an empty build folder and the sign-off's release bars, then
+``make views`` and ``make measure``. Both levels had SIGNOFF PASS (29 and 30
+checks), the hand-off SDC comparison passed at both levels, and every figure
+of both levels' sign-off but the RTL simulation's run time equals run 16's.
+Its rows give sign-off's figures. Its record is ``17_release``, its excerpts
+``17_signoff_dir_slice.txt`` and ``17_signoff_siargaon_dir.txt``, and the
+views' MANIFEST ``17_views_MANIFEST.txt``.
