@@ -223,10 +223,10 @@ Targets of this release
 =============================================== ============== ============ ============
 target                                          release 1.1    release 1.2  result
 =============================================== ============== ============ ============
-flow's hold slack within 5 ps of sign-off's     +3.9 (slice),  +0.6, -0.1   met
+flow's hold slack within 5 ps of sign-off's     +3.9 (slice),  +0.6, -0.05  met
 (worst of 200 ends at FF)                       +15.8 (top)
-flow's setup slack within 10 ps of sign-off's   -18.6 (slice), -7.0, -5.9   met
-(worst of 200 ends at SS)                       -39.3 (top)
+flow's setup slack within 10 ps of sign-off's   -18.6 (slice), -7.0, -14.1  missed at
+(worst of 200 ends at SS)                       -39.3 (top)                 3 top ends
 top tree buffers, at most 321                   420            296          met
 top clock slew at TT, at most 45 ps             54.2           23.3         met
 top clock skew, at most 45 ps                   85.9           28.0         met
@@ -248,9 +248,35 @@ SLVT share at most 28%, routed                  13.9%, 18.3%   13.8%, 16.5% met
 a trunk designed for the spine                  --             not adopted  open
 =============================================== ============== ============ ============
 
-The correlation figures are run 15's, measured by ``make correlation`` on the
-development build whose layout run 17 rebuilt exactly; the top-setup movement
-is run 15's, with release 1.1's slice views against the new ones.
+The top-setup movement is run 15's, with release 1.1's slice views against
+the new ones. The correlation figures are run 17's own: ``make correlation``
+on the release build after ``make signoff``, in ps, the layout session's slack
+less sign-off's on sign-off's 200 worst ends of each check (mean / worst):
+
+============ =========== ====== ========== ================= =================
+level        check       path   ends       release 1.1       release 1.2
+============ =========== ====== ========== ================= =================
+dir_slice    hold at FF  all    200        +1.1 / +3.9       +0.1 / +0.6
+dir_slice    setup at SS all    200        -8.6 / -18.6      -0.2 / -7.0
+siargaon_dir hold at FF  all    200        +2.2 / +15.8      -0.0 / -0.05
+siargaon_dir setup at SS reg.   147 (1.2)  -10.6 / -21.9     -1.4 / -14.1
+siargaon_dir setup at SS port   53 (1.2)   -21.9 / -39.3     +0.1 / +0.2
+============ =========== ====== ========== ================= =================
+
+Both levels' SPEF from the layout flow equals sign-off's net for net (every
+class 0.00 ps of wire delay apart). On the top, 144 of the 147 register setup
+ends lie within 10 ps; the other three, ``u_merge.lane1_flit_q[32]``, ``[44]``
+and ``[43]``, read 14.1, 12.6 and 11.6 ps less slack in the layout flow than in
+sign-off (127.3 against 141.4 ps on the first), so the flow is pessimistic
+there and sign-off misses nothing. The open timer, given the same netlist,
+SPEF and constraints, reads sign-off's 141.404 ps exactly, and the layout
+tool reads 127.302 ps with one corner loaded or two and with the port budgets
+or the plain constraints. The whole difference lies in the two
+``OA332x1_ASAP7_75t_L`` cells of the path (6.3 and 6.7 ps): the layout
+tool's timing graph holds a late delay of up to 54.1 ps on their ``A2`` to
+``Y`` arcs, while its own delay calculation of the same arcs and the open
+timer's give at most 48.2 ps before the 5% derate. The flow has no command or
+variable that sets this, so the target stays missed on three ends.
 
 Views
 -----
@@ -304,8 +330,11 @@ What stays open
   setup at FF about 131 ps better than sign-off, and does not load TT.
   Sign-off finds at least 89 ps of output hold at SS and 256 ps of output
   setup at FF here.
-- Up to 7 ps of setup on a few register paths differs between the layout tool
-  and sign-off on the same SPEF; it is not traced.
+- On the same SPEF the layout tool reads three of the top's register setup
+  ends 11.6 to 14.1 ps more pessimistically than sign-off, against the
+  target of 10 ps, from the late delay that its timing graph holds on the
+  ``OA332x1_ASAP7_75t_L`` cells' conditional arcs (see the correlation table
+  above). Run 15's trial build had shown at most 7 ps.
 - The slice's setup at SS is +32.2 ps, 7.3 ps below release 1.1's, because
   its flow now stops on the parasitics that sign-off reads.
 - The SRAM clock taps land up to about 20 ps from their aim.
