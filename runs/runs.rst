@@ -33,6 +33,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 16  siargaon_dir routed +66.7  0      +3.8    0        0   --         16_development_signoff
 17  dir_slice    routed +32.2  0      +1.8    0        0   68,006     17_release
 17  siargaon_dir routed +66.7  0      +3.8    0        0   14,485 own 17_release
+18  dir_slice    routed +39.5  0      +1.9    0        0   67,548     18_release_1_1_rebuilt
+18  siargaon_dir routed +42.3  0      +12.3   0        0   17,454 own 18_release_1_1_rebuilt
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -108,3 +110,9 @@ of both levels' sign-off but the RTL simulation's run time equals run 16's.
 Its rows give sign-off's figures. Its record is ``17_release``, its excerpts
 ``17_signoff_dir_slice.txt`` and ``17_signoff_siargaon_dir.txt``, and the
 views' MANIFEST ``17_views_MANIFEST.txt``.
+
+Run 18 rebuilt release 1.1 after release 1.2 was cut: ``make signoff`` from a
+clean checkout of commit fab2655 with an empty build folder. Both levels had
+SIGNOFF PASS with the release bars, and every figure of both levels' sign-off
+but the RTL simulation's run time equals run 13's. Its rows give sign-off's
+figures. Its record is ``18_release_1_1_rebuilt``.
