@@ -31,14 +31,16 @@ module spine_credit_queue #(
     reg  [2:0] slice_credit_q;
     reg        started_q;
     reg        credit_pulse_q;
+    reg        credit_at_router_q;
     reg        lane0_drop_q;
     reg        lane1_drop_q;
     reg        req_valid_q;
     reg  [FLIT_WIDTH-1:0] req_flit_q;
 
-    // acceptance against the credits granted to the adapter. A credit counts
-    // from the cycle its pulse leaves the queue, a cycle before the pin, so no
-    // flit that the adapter was entitled to send is dropped.
+    // acceptance against the credits granted to the adapter. The pulse takes
+    // two registers to the pin and a flit one register back, so a credit
+    // counts from the third cycle after it is emitted, when a flit sent with
+    // the pulse at the pin arrives.
     wire       has_grant = granted_q != 4'd0;
     wire       has_second_grant = granted_q > 4'd1;
     wire       accept0 = lane0_write & has_grant;
@@ -62,6 +64,7 @@ module spine_credit_queue #(
             slice_credit_q <= 3'd0;
             started_q <= 1'b0;
             credit_pulse_q <= 1'b0;
+            credit_at_router_q <= 1'b0;
             lane0_drop_q <= 1'b0;
             lane1_drop_q <= 1'b0;
             req_valid_q <= 1'b0;
@@ -69,11 +72,12 @@ module spine_credit_queue #(
             write_pointer_q <= second_pointer + {2'd0, accept1};
             read_pointer_q <= read_pointer_q + {2'd0, pop};
             occupancy_q <= occupancy_q + {3'd0, accept0} + {3'd0, accept1} - {3'd0, pop};
-            granted_q <= granted_q + {3'd0, emit} - {3'd0, accept0} - {3'd0, accept1};
+            granted_q <= granted_q + {3'd0, credit_at_router_q} - {3'd0, accept0} - {3'd0, accept1};
             owed_q <= owed_q + (start_grant ? INITIAL_CREDITS : 4'd0) + {3'd0, pop} - {3'd0, emit};
             slice_credit_q <= slice_credit_q + {2'd0, req_credit} - {2'd0, pop};
             started_q <= started_q | link_start;
             credit_pulse_q <= emit;
+            credit_at_router_q <= credit_pulse_q;
             lane0_drop_q <= lane0_write & ~accept0;
             lane1_drop_q <= lane1_write & ~accept1;
             req_valid_q <= pop;
