@@ -192,7 +192,9 @@ module apb_regs (
             irq_status_q <= 1'b0;
             irq_enable_q <= 1'b0;
             irq_q <= 1'b0;
-            status_ack_q <= 1'b0;
+            // acknowledged in reset too, so the main domain keeps renewing
+            // its word and the first one taken after presetn is fresh
+            status_ack_q <= status_request_sync;
             if (!ready_sync) begin
                 control_q <= 3'd0;
                 ready_seen_q <= 1'b0;
