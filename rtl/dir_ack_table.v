@@ -205,6 +205,11 @@ module dir_ack_table #(
     wire [N-1:0]    cpl_release_vec;
     wire [N-1:0]    ack_done_vec;
     wire [N*8-1:0]  pin_all;
+    wire [N-1:0]    waiter_vec;
+    wire [N-1:0]    wait_behind_vec;
+    wire [N-1:0]    set_waiter_vec;
+    wire [N-1:0]    set_tail_vec;
+    wire [N-1:0]    query_vec;
 
     // allocation candidates: lowest free entry for a new request, highest for a victim
     wire [N-1:0] first_free = lowest(free_vec);
@@ -276,6 +281,29 @@ module dir_ack_table #(
     assign cpl_tag = cpl_tag_mux;
     assign cpl_gen = cpl_gen_mux;
 
+    // wait order. The set's youngest waiter is found at the query, a cycle ahead of the lookup's
+    // outcome, which no other lookup's outcome can come between.
+    reg [N-1:0] wait_link;
+    reg         query_waiter;
+    wire        query_is_waiter = |(waiter_vec & query_vec);
+    // a new lookup of a set with a waiter, or a waiter with an older one ahead, finds every way pinned
+    wire        query_held_back = query_is_waiter ? |(wait_behind_vec & query_vec) : |set_waiter_vec;
+    wire        lookup_waits = (lookup_next == WAIT) || (lookup_next == READY);
+    wire        wait_begins = lookup_valid && lookup_waits && !query_waiter;
+    wire        wait_ends = lookup_valid && !lookup_waits;
+    wire        wait_link_valid = |wait_link;
+    wire [6:0]  wait_link_index = encode(wait_link);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wait_link <= {N{1'b0}};
+            query_waiter <= 1'b0;
+        end else begin
+            wait_link <= set_tail_vec;
+            query_waiter <= query_is_waiter;
+        end
+    end
+
     // entries
     genvar e;
     generate
@@ -293,6 +321,9 @@ module dir_ack_table #(
             reg [1:0]  opcode;
             reg [7:0]  requester;
             reg [9:0]  tag;
+            reg        waiter;
+            reg        wait_tail;
+            reg        wait_behind;
 
             wire is_free = (state == FREE);
             wire is_held = (state == HELD);
@@ -336,7 +367,9 @@ module dir_ack_table #(
                        | convert_now
                        | count_now
                        | ack_decode[e]
-                       | cpl_now;
+                       | cpl_now
+                       | (wait_link[e] & lookup_valid)
+                       | (wait_behind & lookup_valid);
             wire control_clk;
             wire data_clk;
 
@@ -387,6 +420,30 @@ module dir_ack_table #(
                     state <= GRANT;
             end
 
+            // a waiter stays one from its first outcome that waits until an outcome that does not, and
+            // the predecessor named by pred while it waits is the set's waiter ahead of it
+            always @(posedge control_clk) begin
+                if (!rst_n) begin
+                    waiter <= 1'b0;
+                    wait_tail <= 1'b0;
+                    wait_behind <= 1'b0;
+                end else if (lookup_now) begin
+                    waiter <= lookup_waits;
+                    if (!lookup_waits) begin
+                        wait_tail <= 1'b0;
+                        wait_behind <= 1'b0;
+                    end else if (!waiter) begin
+                        wait_tail <= 1'b1;
+                        wait_behind <= wait_link_valid;
+                    end
+                end else begin
+                    if (wait_link[e] && wait_begins)
+                        wait_tail <= 1'b0;
+                    if (wait_behind && wait_ends && (pred == lookup_entry))
+                        wait_behind <= 1'b0;
+                end
+            end
+
             // the generation changes when the entry is freed
             always @(posedge control_clk) begin
                 if (!rst_n)
@@ -413,6 +470,8 @@ module dir_ack_table #(
                     pred <= match_index;
                 else if (convert_now)
                     pred <= victim_index;
+                else if (lookup_now && !waiter)
+                    pred <= wait_link_index;
 
                 // the count is cleared on entering the lookup's outcome, ahead of its load in cycle 6
                 if (take_victim | lookup_now)
@@ -450,6 +509,14 @@ module dir_ack_table #(
             assign cpl_release_vec[e] = release_by_cpl;
             assign ack_done_vec[e] = ack_last & ~victim;
 
+            // waiters of the queried set other than the querying entry, and the querying entry itself
+            wire in_query_set = !is_free && (key[7:0] == pin_set) && (pin_entry != e[6:0]);
+            assign waiter_vec[e] = waiter;
+            assign wait_behind_vec[e] = wait_behind;
+            assign set_waiter_vec[e] = waiter && in_query_set;
+            assign set_tail_vec[e] = waiter && wait_tail && in_query_set;
+            assign query_vec[e] = (pin_entry == e[6:0]);
+
             // ways pinned in the queried set as they stand at the next cycle, leaving out the querying entry
             // an entry freed now stops pinning unless a successor inherits its way
             wire pins = !is_free && way_valid && (key[7:0] == pin_set) && (pin_entry != e[6:0])
@@ -465,7 +532,7 @@ module dir_ack_table #(
         for (p = 0; p < N; p = p + 1)
             pin_or = pin_or | pin_all[p*8 +: 8];
     end
-    assign pin_ways = pin_or;
+    assign pin_ways = pin_or | {8{query_held_back}};
 
     // completion queue pushes; a lookup's push is registered and is ordered at the queue as if made
     // in its own cycle
