@@ -107,7 +107,8 @@ An acknowledgment is dropped and counted in ``ACK_DROP`` when its entry is free,
 when its generation differs from the entry's, when its set differs from the
 entry's set, when it is an invalidation acknowledgment for an entry whose count
 is already zero, or when it is a grant acknowledgment for an entry that has not
-sent its completion.
+sent its completion. An entry number at or above ``ACK_ENTRIES`` counts as a
+free entry.
 
 Credits
 -------
@@ -137,7 +138,8 @@ at the top pin. The adapter and the mesh must leave reset within 8 cycles too,
 and must send their first credit pulse no earlier than 16 cycles after ``rst_n``
 rises, so that no pulse reaches a counter that is still held in reset. The
 directory returns its own first request credits only after its initialization
-sweep, which ends at least 256 cycles after reset.
+sweep, which ends at least 256 cycles after reset. The slice counts credit
+pulses from the second cycle in which ``rst_n`` is high at its port.
 
 Contract with the agents on ``rst_n``
 -------------------------------------
@@ -166,7 +168,8 @@ port               dir   width  meaning
 ``cpl_credit``     in    1      completion credit pulse
 ``cfg_slice``      in    2      slice number, tied at the top
 ``cfg_die``        in    2      this die's number, from ``CONTROL.DIE``
-``cfg_enable``     in    1      request credits are returned only while 1
+``cfg_enable``     in    1      request credits are returned only while 1;
+                                credits owed are returned when it rises
 ``err_ecc_single`` out   1      pulse: a corrected single-bit error
 ``err_ecc_fine``   out   1      pulse: a double-bit error in a fine word
 ``err_ecc_coarse`` out   1      pulse: a double-bit error in a coarse word
@@ -254,7 +257,8 @@ Completion lanes
 ----------------
 
 The merge takes completions from the four slices round-robin and puts up to two
-on the lanes in each cycle, the older one on lane 0. Each lane needs its own
+on the lanes in each cycle, the older one on lane 0 when both come from one
+slice. Each lane needs its own
 credit. Completions from one slice leave in the order that the slice sent them.
 Completions from different slices are not ordered.
 
@@ -269,8 +273,11 @@ access to an unlisted address, or a write to a read-only register, returns
 ======= =============== ==== ===== ===================================================
 offset  register        type reset meaning
 ======= =============== ==== ===== ===================================================
-0x000   ``CONTROL``     rw   0     [0] ``ENABLE``: slices return request credits;
-                                   [3:2] ``DIE``: this die's number
+0x000   ``CONTROL``     rw   0     [0] ``ENABLE``: the slices and the spine queues
+                                   return request credits only while 1; credits
+                                   owed are returned when it is set again;
+                                   [3:2] ``DIE``: this die's number; reads back
+                                   the value last written
 0x004   ``STATUS``      ro   0     [0] ``READY``: the main domain has left reset,
                                    ended its sweep and holds the programmed word;
                                    [1] ``UNCONTAINED``: a coarse double-bit error

@@ -232,7 +232,10 @@ Each finding is a counterexample of the specification as written. The models
 include a proposed rule for each (constants ``PROPOSED_WAKE``,
 ``PROPOSED_HOLD`` and ``PROPOSED_RESERVE`` of the pipeline model), and
 ``make model`` also runs the model with each rule taken out and expects the
-counterexample. None of the proposed rules is in the specification yet.
+counterexample. All three rules are in the specification: a release in the
+lookup's own cycle 4 counts (section "Victims"), the conversion covers a request
+matched in the victim entry's cycle, and a replay takes its reservation before
+the match (both in section "Table entries").
 
 Finding 1: lost wake of a lookup that finds every way pinned
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

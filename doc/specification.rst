@@ -106,9 +106,11 @@ Victims
 
 A miss allocates a way of its set. The way is chosen among those that are not
 poisoned and not pinned. A way is pinned while a table entry that has looked up
-its line, or has inherited that lookup's way on replay, is live. The first
+its line, or has inherited that lookup's way on replay, is live, other than the
+lookup's own entry. The first
 invalid eligible way is taken; when there is none, the first eligible way at or
-after a round-robin pointer is evicted, and the pointer then moves one past it.
+after a round-robin pointer (one pointer for the slice, 0 after ``rst_n``) is
+evicted, and the pointer then moves one past it.
 When every way is pinned or poisoned and at least one is pinned, the lookup
 makes no change, and the request waits in its entry and is replayed after the
 next release of any entry. A release in the lookup's own cycle 4 counts as that
@@ -154,6 +156,8 @@ because reads two and three cycles apart would otherwise lock a busy slice into
 one lookup every three cycles.
 
 The first invalidation therefore leaves in cycle 6 against the bound of seven.
+The bound holds for a request that arrives at least two cycles after the one
+before it, while no replay waits and the branch queues and the table have room.
 A lookup with no invalidation has its completion valid at the spine edge in
 cycle 7 at the earliest.
 
@@ -172,12 +176,14 @@ port. In cycle 1 it is checked and counts down its entry. An entry whose count
 reaches zero is selected by the completion formatter in cycle 2, the completion
 crosses the slice in cycle 3 and is valid at ``cpl_valid`` in cycle 4, against
 the bound of five, provided a completion credit is held. Ready entries are
-selected oldest first by entry number order among equals.
+selected in the order in which they became ready, by entry number among those
+ready in the same cycle.
 
 Table entries
 -------------
 
-The table has ``ACK_ENTRIES`` entries. An entry is free, held (behind a
+The table has ``ACK_ENTRIES`` entries, 65 in the delivered top, of the 32 to
+112 accepted. An entry is free, held (behind a
 predecessor), ready (its predecessor has gone, waiting to replay), in lookup,
 waiting for acknowledgments, waiting to complete, or waiting for its grant
 acknowledgment. Each entry keeps its line, the request, its predecessor's
@@ -260,10 +266,23 @@ Throughput
 
 Each slice starts at most one lookup every two cycles, so the die performs at
 most 2.0 lookups a cycle. The top testbench measures the sustained rate in its
-workload run. Requests arrive on both lanes for a span of 2,048 lines from
-random agents with random opcodes, invalidation acknowledgments return 6 to 24
-cycles after their packets and grant acknowledgments 4 to 16 cycles after their
-completions.
+workload run. Requests arrive on both lanes for a span of 2,048 consecutive
+lines, taken in line order and starting again at the first line after the last.
+Each comes from a random agent, a remote die in 12% of requests and otherwise
+one of the 64 local cores, and its opcode is drawn by what that agent holds:
+
+================= ============== ============== =========== =========
+agent holds       ``ReadShared`` ``ReadUnique`` ``Upgrade`` ``Evict``
+================= ============== ============== =========== =========
+nothing           65%            25%            6%          4%
+a shared copy     15%            10%            40%         35%
+the line, owned   20%            10%            10%         60%
+================= ============== ============== =========== =========
+
+An agent sends no second request for a line while one is pending. Invalidation
+acknowledgments return 6 to 24 cycles after their packets and grant
+acknowledgments 4 to 16 cycles after their completions. With this order and mix
+the target of 2.0 lookups a cycle is met to two digits.
 
 A lookup is counted when its request leaves a spine queue for its slice (a
 ``d2d_req_credit`` pulse), because every request that a slice takes is looked
@@ -317,8 +336,8 @@ sees. ``presetn`` needs none in ``clk`` cycles, because the main domain only
 takes a whole word when the toggle arrives, and ``presetn`` alone never cuts a
 transfer. A reset of the APB domain alone therefore changes nothing that the
 main domain does: requests in flight and later ones are classified with the
-configured ``DIE``, and ``CONTROL`` reads back the word that the main domain
-holds. ``CONTROL`` takes its reset value only when ``presetn`` is asserted while
+configured ``DIE``, and ``CONTROL`` reads back the value last written.
+``CONTROL`` takes its reset value only when ``presetn`` is asserted while
 the synchronized ``READY`` is 0. That is the case at power-on and whenever
 ``rst_n`` is asserted at least three ``pclk`` cycles before ``presetn`` ends,
 because ``READY`` falls within three ``pclk`` cycles of ``rst_n``. While a domain is in reset its
@@ -368,7 +387,7 @@ The top places the one slice abstract four times: ``u_slice0`` and
 mirrored (MY), slices 0 and 2 at the spine end. Each side's two slices are
 stacked with a 12 um channel, the spine between them is 30 um wide, and the
 mesh pins stand 5 um beyond each outer edge. With the slice die above, the top
-die is 327 um by 489 um. Queue ``n`` is placed beside slice ``n``, and the
+die is 330.426 um by 494.100 um. Queue ``n`` is placed beside slice ``n``, and the
 APB block, reset synchronizers and adapter pins at the spine end. The top
 routes up to M7 and carries power on M8 and M9.
 
