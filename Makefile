@@ -179,7 +179,7 @@ check: $(S_STAMPS)/6_place.$(S_PLACE_KEY)
 	$(call check,scripts/check_floorplan.tcl,$(S_LOGS)/check_floorplan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
 	$(call check,scripts/check_scan.tcl,$(S_LOGS)/check_scan.log,$(S)/6_place.odb flow/dir_slice/settings.tcl)
 
-# the routed slice in both modes: constraints, placement, supplies, wiring, router rules and slack
+# the routed slice in both modes: constraints, placement, supplies, wiring, router rules, slack and Vt
 S_ROUTED_ARGS = dir_slice $(S)/final.odb $(S)/final.spef constraints/dir_slice/$(1).sdc $(1) signoff/pending \
 	{$(S_REPORTS)/route_drc.rpt $(S_REPORTS)/eco_drc.rpt} {}
 
@@ -188,12 +188,14 @@ routed-check: $(S_STAMPS)/11_finish.$(S_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(S_LOGS)/check_routed_shift.log,$(call S_ROUTED_ARGS,shift))
 	$(call unmatched,$(S_LOGS)/check_routed_func.log $(S_LOGS)/check_routed_shift.log)
 	$(call check,scripts/check_scan.tcl,$(S_LOGS)/check_scan_routed.log,$(S)/final.odb flow/dir_slice/settings.tcl)
+	$(call check,scripts/slvt_share.tcl,$(S_LOGS)/check_slvt_share_routed.log,$(S)/final.odb 28)
 
 # each check rejects its bad input
 check-cases:
 	@mkdir -p $(S_LOGS)
 	$(call check_fails,scripts/utilization.tcl,$(S_LOGS)/case_utilization.log,tests/cases/dir_slice_bad_floorplan.def 60 75)
 	$(call check_fails,scripts/slvt_share.tcl,$(S_LOGS)/case_slvt_share.log,tests/cases/dir_slice_bad_floorplan.def 28)
+	$(call check_fails,scripts/slvt_share.tcl,$(S_LOGS)/case_slvt_share_routed.log,$(S)/final.odb 5)
 	$(call check_fails,scripts/check_floorplan.tcl,$(S_LOGS)/case_floorplan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
 	$(call check_fails,scripts/check_scan.tcl,$(S_LOGS)/case_scan.log,tests/cases/dir_slice_bad_floorplan.def tests/cases/dir_slice_bad_settings.tcl)
 	$(call check_fails,scripts/check_routed.tcl,$(S_LOGS)/case_routed_period.log,dir_slice $(S)/final.odb $(S)/final.spef tests/cases/dir_slice_short_period.sdc func tests/cases/empty_pending $(S_REPORTS)/eco_drc.rpt {})
@@ -337,7 +339,7 @@ top-check: $(T_STAMPS)/6_place.$(T_PLACE_KEY)
 	$(call check,scripts/slvt_share.tcl,$(T_LOGS)/check_slvt_share.log,$(T)/6_place.odb 28)
 	$(call check,scripts/check_scan.tcl,$(T_LOGS)/check_scan.log,$(T)/6_place.odb flow/siargaon_dir/settings.tcl)
 
-# the routed top in both modes, with the slice views of each corner
+# the routed top in both modes, with the slice views of each corner, and its Vt share
 T_ROUTED_ARGS = siargaon_dir $(T)/final.odb $(T)/final.spef constraints/siargaon_dir/$(1).sdc $(1) signoff/pending \
 	{$(T_REPORTS)/route_drc.rpt $(T_REPORTS)/eco_drc.rpt} $(S_ABSTRACT)/dir_slice_CORNER.lib
 
@@ -346,6 +348,7 @@ top-routed-check: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 	$(call check,scripts/check_routed.tcl,$(T_LOGS)/check_routed_shift.log,$(call T_ROUTED_ARGS,shift))
 	$(call unmatched,$(T_LOGS)/check_routed_func.log $(T_LOGS)/check_routed_shift.log)
 	$(call check,scripts/check_scan.tcl,$(T_LOGS)/check_scan_routed.log,$(T)/final.odb flow/siargaon_dir/settings.tcl)
+	$(call check,scripts/slvt_share.tcl,$(T_LOGS)/check_slvt_share_routed.log,$(T)/final.odb 28)
 
 # the IR-drop feed points stand on the routed M9 straps at the bump pitch
 top-bumps: $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
