@@ -115,8 +115,10 @@ Credits
 
 Every channel is a valid and flit pair from sender to receiver and a credit
 pulse line from receiver to sender. One credit pulse returns one credit. A sender
-sends only while it holds a credit. A flit that arrives when the receiver has
-given no credit for it is dropped and counted in ``FLIT_DROP``.
+sends only while it holds a credit, which it holds from the cycle in which the
+credit's pulse is at its pin. A flit that arrives when the receiver has given no
+credit for it is dropped and counted in ``FLIT_DROP``, and no pulse is returned
+for it.
 
 =========================== ================ ================ ===================
 channel                     sender           receiver         initial credits

@@ -73,6 +73,10 @@ section "Lookup pipeline" and the section "Table entries" of the document
   (grant acknowledgment, last victim acknowledgment, ``Evict`` completion)
 - the agents, as in the message model
 
+The model does not hold the order in which the waiting requests of a set are
+served (section "Victims"). Its waiting lookups are replayed lowest entry first,
+so that order is checked only by the slice testbench and the reference model.
+
 Every decision of a cycle is taken on the registered state at the start of that
 cycle. In one cycle the model takes the ack-port message, selects a
 completion, matches the intake head, performs cycle 4 of the lookup read two

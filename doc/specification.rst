@@ -114,8 +114,16 @@ evicted, and the pointer then moves one past it.
 When every way is pinned or poisoned and at least one is pinned, the lookup
 makes no change, and the request waits in its entry and is replayed after the
 next release of any entry. A release in the lookup's own cycle 4 counts as that
-release, because the pin that the lookup saw may be the one being released. When all eight ways are poisoned, the request is
-answered as a miss and nothing is recorded.
+release, because the pin that the lookup saw may be the one being released.
+When all eight ways are poisoned, the request is answered as a miss and nothing
+is recorded.
+
+Waiting requests of one set take ways in the order in which they began to wait.
+While a request of the set waits, the lookup of a new request to the set counts
+every way as pinned, and so does the replay of a waiting request while an older
+one of its set still waits. Each release that unpins a way of the set therefore
+serves the set's oldest waiting request. A lookup that hits is not held back.
+Ready entries are replayed lowest entry first.
 
 An evicted line always has at least one agent. Its back-invalidations take the
 entry that the lookup reserved, with the victim's line, the ``victim`` flag set,
@@ -327,7 +335,12 @@ reset        what it does alone                                           minimu
              value; ``CONTROL`` and its transfer keep their state while
              ``READY`` is 1, so the main domain keeps ``ENABLE`` and
              ``DIE``; with ``READY`` at 0 (``rst_n`` too, or the sweep)
-             ``CONTROL`` is reset as well and sent when ``READY`` rises
+             ``CONTROL`` is reset as well and sent when ``READY`` rises;
+             ``STATUS``, the counters and ``ERROR_LOG`` read their reset
+             value until the first status word after the release, which
+             is taken at most 5 ``pclk`` cycles after ``presetn`` rises
+             at the pin, and ``IRQ_STATUS[0]`` is set again then if
+             ``UNCONTAINED`` is 1
 ============ ============================================================ ============== ==============
 
 ``rst_n`` needs no minimum in ``pclk`` cycles because ``READY`` stays low for at
