@@ -54,6 +54,7 @@ module apb_regs (
     reg         cfg_pending_q;
     reg         ready_seen_q;
     reg         status_ack_q;
+    reg         status_stale_q;
     reg  [95:0] status_q;
 
     // clk registers
@@ -160,14 +161,17 @@ module apb_regs (
         prdata_q <= known ? {read_data[31], read_data[15:0]} : 17'd0;
     end
 
-    // status words from the main domain
+    // status words from the main domain. The main domain waits for an
+    // acknowledgment through presetn, so the first word after it is from
+    // before the reset; it is acknowledged and dropped, and the next is taken.
     wire status_capture = status_request_sync != status_ack_q;
-    wire uncontained_rise = status_capture & status_hold_q[1] & ~status_q[1];
+    wire status_load = status_capture & ~status_stale_q;
+    wire uncontained_rise = status_load & status_hold_q[1] & ~status_q[1];
     wire status_clk;
 
     dir_clock_gate u_status_gate (
         .clk(pclk),
-        .enable(status_capture | ~presetn),
+        .enable(status_load | ~presetn),
         .test_enable(scan_en),
         .gated_clk(status_clk)
     );
@@ -192,9 +196,8 @@ module apb_regs (
             irq_status_q <= 1'b0;
             irq_enable_q <= 1'b0;
             irq_q <= 1'b0;
-            // acknowledged in reset too, so the main domain keeps renewing
-            // its word and the first one taken after presetn is fresh
-            status_ack_q <= status_request_sync;
+            status_ack_q <= 1'b0;
+            status_stale_q <= 1'b1;
             if (!ready_sync) begin
                 control_q <= 3'd0;
                 ready_seen_q <= 1'b0;
@@ -212,6 +215,9 @@ module apb_regs (
             irq_status_q <= uncontained_rise | (irq_status_q & ~(write_irq_status & apb_pwdata[0]));
             irq_q <= irq_status_q & irq_enable_q;
             status_ack_q <= status_request_sync;
+            if (status_capture) begin
+                status_stale_q <= 1'b0;
+            end
             ready_seen_q <= ready_sync;
             cfg_pending_q <= write_control | ready_rise | (cfg_pending_q & ~cfg_start);
             if (cfg_start) begin
