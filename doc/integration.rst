@@ -185,7 +185,10 @@ interface", section "Contract with the agents on rst_n").
 ``READY`` is 1. A transfer in flight completes, the main domain keeps
 ``ENABLE`` and ``DIE``, and traffic goes on. The other APB registers return to
 their reset values, so ``IRQ_ENABLE`` must be written again, and
-``apb_pready`` is 0 until the synchronized ``presetn`` ends. ``CONTROL`` takes
+``apb_pready`` is 0 until the synchronized ``presetn`` ends. ``STATUS``, the
+counters and ``ERROR_LOG`` read their reset value until the first status word
+after the release, at most 6 ``pclk`` cycles after ``presetn`` rises at the
+pin, and ``IRQ_STATUS[0]`` is set again then if ``UNCONTAINED`` is 1. ``CONTROL`` takes
 its reset value only when ``presetn`` is asserted while ``READY`` is 0, which
 is the case at power-on and when ``rst_n`` is asserted at least three ``pclk``
 cycles before ``presetn`` ends.
@@ -195,7 +198,8 @@ Links and credits
 
 Every channel is a valid and flit pair from sender to receiver and a credit
 pulse line back, one pulse for one credit. A sender sends only while it holds a
-credit. While ``rst_n`` is asserted, senders clear their credit counters and
+credit, and it holds a credit from the cycle in which the pulse is at its pin.
+While ``rst_n`` is asserted, senders clear their credit counters and
 receivers discard what is in flight. After it, each receiver returns its
 initial credits as single pulses, one a cycle. Formats are given in the
 document "Siargaon-DIR interface".
@@ -220,7 +224,9 @@ slice completion (inside) none                         ``u_slice<n>`` merge     
 
 The adapter applies the slice hash and sends on either lane only while it holds
 a credit of queue ``hash(line)``. A request flit that arrives without credit is
-dropped and counted in ``FLIT_DROP``.
+dropped and counted in ``FLIT_DROP``, and no pulse is returned for it. That
+includes a flit sent one or two cycles before its pulse is at
+``d2d_req_credit``, while the pulse is still on its way.
 
 Software
 --------

@@ -338,7 +338,7 @@ reset        what it does alone                                           minimu
              ``CONTROL`` is reset as well and sent when ``READY`` rises;
              ``STATUS``, the counters and ``ERROR_LOG`` read their reset
              value until the first status word after the release, which
-             is taken at most 5 ``pclk`` cycles after ``presetn`` rises
+             is taken at most 6 ``pclk`` cycles after ``presetn`` rises
              at the pin, and ``IRQ_STATUS[0]`` is set again then if
              ``UNCONTAINED`` is 1
 ============ ============================================================ ============== ==============
