@@ -38,6 +38,17 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# The nets into the slice clock pins take the default rule. Each pin lies on a row's supply rail,
+# where the via stacks of the spine's straps leave a wide clock wire no track, and the router then
+# went round by the die edge to reach the pin.
+foreach slice $slice_instances {
+  set net [[[$block findInst $slice] findITerm clk] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "default rule on [$net getName] into $slice"
+    $net setNonDefaultRule NULL
+  }
+}
+
 # port budgets against the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
