@@ -187,10 +187,12 @@ views-cases: $(VIEWS_FROM)
 	  > $(VIEWS_CASES)/sourcing_manifest.log
 	grep '^FAIL: .*dir_slice_func_ss.sdc sources $(SDC_HELPER)' $(VIEWS_CASES)/sourcing_manifest.log
 
-# the placed slice with its units told apart, and the routed top
+# the placed slice with its units told apart, the routed slice and the routed top
 pictures: $(S_STAMPS)/11_finish.$(S_FINISH_KEY) $(S_STAMPS)/abstract.$(S_ABSTRACT_KEY) $(T_STAMPS)/11_finish.$(T_FINISH_KEY)
 	@mkdir -p $(BUILD)/pictures
 	DEF=$(S)/final.def OUT=doc/slice_placement.png RESOLUTION=0.2 \
 	  scripts/draw_picture.sh scripts/slice_picture.tcl $(BUILD)/pictures/slice_placement.log highlight
+	DEF=$(S)/final.def OUT=doc/slice_routed.png RESOLUTION=0.2 \
+	  scripts/draw_picture.sh scripts/layout_picture.tcl $(BUILD)/pictures/slice_routed.log
 	DEF=$(T)/final.def OUT=doc/layout.png RESOLUTION=0.47 EXTRA_LEFS=$(S_ABSTRACT)/dir_slice.lef \
 	  scripts/draw_picture.sh scripts/layout_picture.tcl $(BUILD)/pictures/layout.log
