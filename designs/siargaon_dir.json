@@ -67,10 +67,7 @@
       "+test=resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=config_reset +seed=29 +verilator+rand+reset+2 +verilator+seed+29",
-      "+test=config_reset +presetn +seed=31 +verilator+rand+reset+2 +verilator+seed+31",
-      "+test=early_flit",
-      "+test=status_age +seed=37",
-      "+test=status_age +seed=43"
+      "+test=config_reset +presetn +seed=31 +verilator+rand+reset+2 +verilator+seed+31"
     ]
   },
   "spec": "doc/specification.rst",
