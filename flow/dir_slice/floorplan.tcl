@@ -4,7 +4,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the netlist, with every flop counted at its scan twin's size
+# The outline was derived at the RTL freeze from 63% starting utilization at an aspect of 1.6, and is
+# kept since, so that the top's floorplan stands. The netlist's area, with every flop counted at its
+# scan twin's size, gives the starting utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,13 +24,14 @@ foreach inst [$block getInsts] {
 set site_master [[lindex [$db getLibs] 0] findSite $site]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+foreach length [list $core_width $core_height] step [list $site_width $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} { error "core side $length um is off the $step um grid" }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% used at start" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

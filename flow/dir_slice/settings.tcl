@@ -1,7 +1,8 @@
 set design dir_slice
 
 # floorplan
-set start_utilization 0.63
+set core_width 143.10
+set core_height 228.96
 set aspect_ratio 1.6
 set core_margin 1.08
 set pin_channel 12.0
