@@ -46,10 +46,8 @@
       "+test=latency +seed=8",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
       "+test=workload +seed=12",
-      "+test=wait_order +seed=13",
-      "+test=wait_race +seed=14"
+      "+test=wait_order +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
