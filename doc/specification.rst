@@ -185,7 +185,9 @@ reaches zero is selected by the completion formatter in cycle 2, the completion
 crosses the slice in cycle 3 and is valid at ``cpl_valid`` in cycle 4, against
 the bound of five, provided a completion credit is held. Ready entries are
 selected in the order in which they became ready, by entry number among those
-ready in the same cycle.
+ready in the same cycle. At most two become ready in a cycle, one by its last
+acknowledgment and one by its lookup. The entry number orders them only when
+no earlier ready entry is waiting; otherwise the acknowledged one goes first.
 
 Table entries
 -------------
@@ -381,8 +383,11 @@ The slice outline is derived from the synthesized slice at 65 table entries:
 9,411 um2 of cells, counting every flop at its scan twin's size, and 11,236 um2
 for the eight macros (16.72 um by 84 um each). At 63% starting utilization the
 core needs 32,770 um2, which at an aspect of 1.6 gives a core of 143.1 um by
-229.0 um and a die of 145.3 um by 231.1 um. The long edges are the spine edge
-(west in the N orientation) and the outer edge (east).
+229.0 um and a die of 145.3 um by 231.1 um. The outline is kept as it was
+derived at the RTL freeze: with the wait order of section Victims the
+synthesized slice has 9,646 um2 of cells and starts at 63.7% utilization. The
+long edges are the spine edge (west in the N orientation) and the outer edge
+(east).
 
 The macros stand in two rows of four against the north and south edges, ways
 0 to 3 in the north row and ways 4 to 7 in the south. In each row the coarse
