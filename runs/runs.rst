@@ -35,6 +35,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 17  siargaon_dir routed +66.7  0      +3.8    0        0   14,485 own 17_release
 18  dir_slice    routed +39.5  0      +1.9    0        0   67,548     18_release_1_1_rebuilt
 18  siargaon_dir routed +42.3  0      +12.3   0        0   17,454 own 18_release_1_1_rebuilt
+19  dir_slice    routed +34.6  0      +1.9    0        0   73,062     19_repairs
+19  siargaon_dir routed +75.4  0      +4.4    0        0   14,584 own 19_repairs
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -116,3 +118,9 @@ clean checkout of commit fab2655 with an empty build folder. Both levels had
 SIGNOFF PASS with the release bars, and every figure of both levels' sign-off
 but the RTL simulation's run time equals run 13's. Its rows give sign-off's
 figures. Its record is ``18_release_1_1_rebuilt``.
+
+Run 19 lays out both levels after the three repairs of the RTL that followed
+release 1.2, with the slice outline held at its frozen size and the default
+routing rule on the nets into the slice clock pins. Its rows give sign-off's
+figures. Its record is ``19_repairs``, its excerpts
+``19_signoff_dir_slice.txt`` and ``19_signoff_siargaon_dir.txt``.
