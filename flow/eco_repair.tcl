@@ -8,6 +8,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+# Power recovery, where a level asks for it: cells on paths with slack beyond the margin are made
+# smaller or of a higher threshold voltage. Hold is mended first, since recovery cannot use the hold
+# cells and was taken back whole on a routed slice with one hold miss left. The router also takes it
+# back when it ends under its aim, so ends up to 5 ps short of the margin are let stand, and a wider
+# margin is tried next.
+if {[info exists eco_recover_margins]} {
+  repair_hold $eco_hold_margin $eco_setup_margin
+  foreach margin $eco_recover_margins {
+    set area [expr {[rsz::design_area] * 1e12}]
+    repair_timing -recover_power 100 -setup_margin $margin -setup_target [expr {$margin - 5}]
+    set recovered [expr {[rsz::design_area] * 1e12}]
+    if {$recovered < $area} {
+      puts [format "power recovery kept at a margin of %s ps, cell area %.1f to %.1f um2" $margin $area $recovered]
+      break
+    }
+    puts "power recovery at a margin of $margin ps taken back"
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin $eco_setup_margin
 detailed_placement
