@@ -428,7 +428,8 @@ with buffers of four to twelve times the unit drive, each sized for its load,
 after every clock gate is moved to the centre of its registers. Each macro clock
 pin is hung on the register tree after it is built, through a buffer of its
 own, on the ungated tree net within 100 um whose arrival brings the macro's
-clock 15 ps ahead of the median arrival of the registers that drive its inputs.
+clock 25 ps ahead of the median arrival of the registers that drive its inputs.
+The 20 nets nearest that aim by arrival are each tried with their wire.
 The macro's view asks 50 ps of hold at every input, and the lead also gives the
 read path, the slice's longest, more time. At the top
 the tree taps each slice clock pin earlier than the top registers by the slice's

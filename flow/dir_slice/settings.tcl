@@ -53,8 +53,8 @@ set clock_gate_reach 10
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_tap_reach 100
 set sram_buffer_delay 40
-set sram_tap_tries 10
-set sram_clock_lead 15
+set sram_tap_tries 20
+set sram_clock_lead 25
 
 # repair, in ps
 set setup_margin 10
