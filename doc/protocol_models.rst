@@ -63,6 +63,9 @@ section "Lookup pipeline" and the section "Table entries" of the document
   cycle 4
 - tag compare, next state, victim choice with pinned and invalid ways, the
   round-robin pointer and the wait when every way is pinned
+- the wait order of the set, in which every lookup that misses while a request
+  of the set waits counts every way as pinned, unless it is the lookup of the
+  oldest waiting request
 - victim entries, and the conversion of a younger lookup of the victim line into
   a held entry
 - the victim reservations, with the stalls of a new request (free entries less
@@ -73,9 +76,9 @@ section "Lookup pipeline" and the section "Table entries" of the document
   (grant acknowledgment, last victim acknowledgment, ``Evict`` completion)
 - the agents, as in the message model
 
-The model does not hold the order in which the waiting requests of a set are
-served (section "Victims"). Its waiting lookups are replayed lowest entry first,
-so that order is checked only by the slice testbench and the reference model.
+Ready entries are replayed lowest entry first, as in the section "Victims", so
+a younger waiter often replays before an older one. It then finds every way
+pinned and waits again, keeping its place in the wait order.
 
 Every decision of a cycle is taken on the registered state at the start of that
 cycle. In one cycle the model takes the ack-port message, selects a
@@ -94,6 +97,8 @@ lines       core 0, one remote die   two lines, one set of    4       3
                                      one way
 ways        core 0                   four lines, one set of   3       2
                                      two ways
+order       core 0                   three lines, one set of  4       3
+                                     one way
 =========== ======================== ======================== ======= ============
 
 The lines size makes requests collide on a line, fills the pipeline with three
@@ -104,6 +109,12 @@ two victim entries reserved at once. With four entries and three outstanding
 requests the ways size passed five million states with its queue still
 growing, so it runs with three entries and two requests, which is still
 enough to exhaust the table.
+
+Every pin and every waiting request is an outstanding request of its own line.
+The ways size therefore never waits, and the lines size has at most one waiter.
+At the order size one request pins the only way while requests to the two
+other lines wait. Two waiters are then served in turn, or one waiter and a
+new request of the third line compete for a released way.
 
 Properties
 ----------
@@ -128,7 +139,7 @@ entries       No entry is freed while a message names it, and every
               acknowledgment finds its entry waiting for it.
 ============= ==================================================================
 
-The pipeline model checks four rules of the pipeline in addition:
+The pipeline model checks five rules of the pipeline in addition:
 
 - The row used in cycle 4, after the bypass, equals the newest updated row of
   the set. This checks the two-deep bypass against the read-issue rule.
@@ -138,6 +149,10 @@ The pipeline model checks four rules of the pipeline in addition:
 - A victim entry always finds a free entry (the reservation rule).
 - A request reads once, and a second time only after its lookup was converted
   behind a victim entry or found every way pinned. A held request never reads.
+- A lookup that is given a way, and a lookup that ends a wait, belong to the
+  oldest waiting request of the set, or the set has no waiting request. This is
+  checked in cycle 4 of the lookup, so it covers the order in which waiters
+  take ways, not the order of their completions.
 
 Deadlock is checked as a state property rather than with rumur's liveness
 properties, whose second pass did not finish in the time limit at the eviction
@@ -170,6 +185,9 @@ reading given here.
   it when it is converted, and does not read.
 - The pin rule treats a replay that inherited the way as pinning from the cycle
   it becomes ready.
+- A request waits from the cycle 4 in which it first gets no way until the
+  cycle 4 in which it gets one. It still waits while it is ready and while its
+  replay is in flight. A miss of an ``Evict`` takes no way and never waits.
 - The specification says that every request takes exactly one read. A lookup
   that finds every way pinned, and a converted lookup, read a second time on
   replay, so the models allow exactly these second reads.
@@ -211,10 +229,11 @@ another 10 to 30 seconds, and the whole target about nine minutes.
 =========================== ============= ========== ======= ====================
 run                         model         states     time    result
 =========================== ============= ========== ======= ====================
-messages_collision          messages      42,394     1 s     no error
-messages_eviction           messages      1,912,808  96 s    no error
-pipeline_lines              pipeline      2,416,367  64 s    no error
-pipeline_ways               pipeline      1,653,896  50 s    no error
+messages_collision          messages      42,394     0 s     no error
+messages_eviction           messages      1,912,808  92 s    no error
+pipeline_lines              pipeline      2,491,911  58 s    no error
+pipeline_ways               pipeline      1,653,896  42 s    no error
+pipeline_order              pipeline      647,531    14 s    no error
 =========================== ============= ========== ======= ====================
 
 The runs of the text as written, each with one proposed rule taken out, fail
@@ -227,6 +246,8 @@ run                                   size       failing check
 pipeline_wake_as_written              lines      outstanding work can progress
 pipeline_hold_as_written              lines      single owner, no other copy
 pipeline_reserve_as_written           ways       no entry for a victim
+pipeline_order_as_written             order      served ahead of an older
+                                                 waiting request
 ===================================== ========== ================================
 
 Findings
@@ -234,12 +255,13 @@ Findings
 
 Each finding is a counterexample of the specification as written. The models
 include a proposed rule for each (constants ``PROPOSED_WAKE``,
-``PROPOSED_HOLD`` and ``PROPOSED_RESERVE`` of the pipeline model), and
-``make model`` also runs the model with each rule taken out and expects the
-counterexample. All three rules are in the specification: a release in the
-lookup's own cycle 4 counts (section "Victims"), the conversion covers a request
-matched in the victim entry's cycle, and a replay takes its reservation before
-the match (both in section "Table entries").
+``PROPOSED_HOLD``, ``PROPOSED_RESERVE`` and ``PROPOSED_ORDER`` of the pipeline
+model), and ``make model`` also runs the model with each rule taken out and
+expects the counterexample. All four rules are in the specification: a release
+in the lookup's own cycle 4 counts, and the replay of a held request is held
+back behind a waiter like a new one (both in section "Victims"), the conversion
+covers a request matched in the victim entry's cycle, and a replay takes its
+reservation before the match (both in section "Table entries").
 
 Finding 1: lost wake of a lookup that finds every way pinned
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +367,45 @@ held request become ready in the cycle before a new request is matched. Both
 requests miss in full sets whose victims have sharers. Require a
 back-invalidation for both victims, each counted to its completion.
 
+Finding 4: a held request overtakes a waiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The text as written holds back the lookup of a new request and the replay of a
+younger waiter, but not the replay of a held request. A request held behind a
+victim entry of its own line replays after the victim entry is freed and
+misses, because its line has been evicted. If it replays first, it takes the
+way that a release has just unpinned, while an older request of the set still
+waits. Shortened trace (order size, ``PROPOSED_ORDER`` false, one core):
+
+===== ==========================================================================
+cycle event
+===== ==========================================================================
+1-12  line 0 is in the way, shared by the core with no live entry, and the
+      core's ``ReadShared`` of line 1 has read
+13    the ``ReadShared`` of line 1 is in cycle 4: miss, line 0 evicted, victim
+      entry 2; the core's ``Upgrade`` of line 0, matched in the same cycle, is
+      held behind it in entry 1
+15    the back-invalidation acknowledgment frees entry 2, and the ``Upgrade``
+      is ready
+16    the core's ``ReadShared`` of line 2 is matched into entry 2
+19    its cycle 4 falls in the cycle of line 1's grant acknowledgment: line 1 is
+      still pinned, so entry 2 waits, and that release makes it ready
+21    both entries are ready, and the ``Upgrade`` replays first (lowest entry)
+23    its cycle 4: miss, line 1 evicted, and the way is given to the ``Upgrade``
+      while entry 2 still waits
+===== ==========================================================================
+
+Proposed rule: while a request of the set waits, the lookup of every request
+that is not waiting counts every way as pinned, whether the request is new or
+replayed behind a freed predecessor. A lookup that hits is still not held back.
+
+Bench test: fill a set and withhold the grant acknowledgments that pin its
+ways. Let one request wait, then evict a shared line by a miss while the
+sharer's ``Upgrade`` of that line is in flight, so that the ``Upgrade`` is held
+behind the victim entry in a lower entry than the waiter. Acknowledge the
+back-invalidation and then one pinning grant, and require the waiter's
+completion before the ``Upgrade``'s.
+
 Checks seen to fail
 -------------------
 
@@ -352,6 +413,9 @@ Each run below puts one fault into a model (constant ``FAULT``) and must fail on
 the named check, so that every check is seen to fail once. ``make model`` fails
 when a fault run passes or fails on another check. The faults include the
 hazards of the design review and the cases that the ack table must survive.
+``pipeline_fault_victim_ignores_pins`` runs on one thread, because its fault
+also breaks the check that no replay of a victim line is in flight, at the same
+depth. With two threads either error can be found first.
 
 =========================================== ========================================= ======================
 fault run                                   fault                                     failing check
@@ -383,6 +447,11 @@ pipeline_fault_victim_ignores_pins          the victim way is taken although its
 pipeline_fault_no_conversion                no victim-conflict conversion             single owner
 pipeline_fault_converted_read_counted       the read of a converted lookup is still   second read for one
                                             counted at its replay                     request
+pipeline_fault_replay_by_entry              a waiter's replay is not held back        served ahead of an
+                                            behind an older waiter, so waiters take   older waiting request
+                                            ways lowest entry first, order size
+pipeline_fault_lookup_passes_waiter         a lookup that is not waiting is not held  served ahead of an
+                                            back behind a waiter, order size          older waiting request
 =========================================== ========================================= ======================
 
 The hazards map to these runs as follows. R1 (replay deadlock) is

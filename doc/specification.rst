@@ -119,11 +119,12 @@ When all eight ways are poisoned, the request is answered as a miss and nothing
 is recorded.
 
 Waiting requests of one set take ways in the order in which they began to wait.
-While a request of the set waits, the lookup of a new request to the set counts
-every way as pinned, and so does the replay of a waiting request while an older
-one of its set still waits. Each release that unpins a way of the set therefore
-serves the set's oldest waiting request. A lookup that hits is not held back.
-Ready entries are replayed lowest entry first.
+While a request of the set waits, the lookup of every request to the set that
+is not waiting counts every way as pinned, whether the request is new or
+replayed behind a freed predecessor. The replay of a waiting request does the
+same while an older one of its set still waits. Each release that unpins a way
+of the set therefore serves the set's oldest waiting request. A lookup that
+hits is not held back. Ready entries are replayed lowest entry first.
 
 An evicted line always has at least one agent. Its back-invalidations take the
 entry that the lookup reserved, with the victim's line, the ``victim`` flag set,

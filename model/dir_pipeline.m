@@ -18,6 +18,7 @@ const
   PROPOSED_WAKE : true;
   PROPOSED_HOLD : true;
   PROPOSED_RESERVE : true;
+  PROPOSED_ORDER : true;
 
   -- 0 for the pipeline as specified; the make target sets the others to see each check fail
   FAULT : 0;
@@ -68,6 +69,7 @@ type
     victim    : boolean;
     inherited : boolean;
     has_read  : boolean;
+    replay    : boolean;
     response  : response_t;
   end;
 
@@ -100,6 +102,8 @@ var
   agent        : array [agent_t] of array [line_t] of agent_record;
   arrival      : array [line_t] of array [depth_t] of entry_t;
   arrivals     : array [line_t] of depth_t;
+  wait_order   : array [entry_t] of entry_t;
+  wait_count   : 0..ENTRIES;
 
 -- directory rows
 
@@ -262,6 +266,29 @@ begin
   arrivals[l] := arrivals[l] - 1;
 end;
 
+-- wait order of the set, oldest first
+
+function wait_position(e : entry_t) : 0..ENTRIES;
+begin
+  for k : entry_t do
+    if k < wait_count & wait_order[k] = e then
+      return k;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+procedure end_oldest_wait();
+begin
+  for k : entry_t do
+    if k < wait_count - 1 then
+      wait_order[k] := wait_order[k + 1];
+    endif;
+  endfor;
+  undefine wait_order[wait_count - 1];
+  wait_count := wait_count - 1;
+end;
+
 procedure send_invalidations(e : entry_t; l : line_t; targets : targets_t);
 begin
   for a : agent_t do
@@ -297,6 +324,9 @@ var e : entry_t;
     targets : targets_t;
     response : response_t;
     n : count_t;
+    position : 0..ENTRIES;
+    held_back : boolean;
+    allocated : boolean;
 begin
   e := stage[2].entry;
 
@@ -312,32 +342,56 @@ begin
     targets[a] := false;
   endfor;
   w := find_way(row, l);
+  position := wait_position(e);
+  allocated := false;
 
   -- miss
   if w = WAYS then
     if op = Evict then
       response := EvictDone;
     else
-      for k : way_t do
-        if w = WAYS & !row.way[k].valid then
-          w := k;
-        endif;
-      endfor;
-      if w = WAYS then
-        v := WAYS;
+      -- hold-back behind older waiters of the set
+      if position < ENTRIES then
+        held_back := position > 0 & FAULT != 9;
+      elsif !PROPOSED_ORDER & table[e].replay then
+        held_back := false;
+      else
+        held_back := wait_count > 0 & FAULT != 10;
+      endif;
+
+      v := WAYS;
+      if !held_back then
         for k : way_t do
-          if v = WAYS & !pinned(row.way[(row.rr + k) % WAYS].line) then
-            v := (row.rr + k) % WAYS;
+          if w = WAYS & !row.way[k].valid then
+            w := k;
           endif;
         endfor;
-        if v = WAYS then
-          table[e].phase := WaitWay;
-          undefine table[e].inherited;
-          table[e].has_read := false;
-          return;
+        if w = WAYS then
+          for k : way_t do
+            if v = WAYS & !pinned(row.way[(row.rr + k) % WAYS].line) then
+              v := (row.rr + k) % WAYS;
+            endif;
+          endfor;
+          w := v;
         endif;
+      endif;
+
+      -- wait, a waiter keeping its place in the order
+      if w = WAYS then
+        table[e].phase := WaitWay;
+        undefine table[e].inherited;
+        undefine table[e].replay;
+        table[e].has_read := false;
+        if position = ENTRIES then
+          wait_order[wait_count] := e;
+          wait_count := wait_count + 1;
+        endif;
+        return;
+      endif;
+      allocated := true;
+
+      if v < WAYS then
         row.rr := (v + 1) % WAYS;
-        w := v;
 
         -- victim entry from the reservation
         victim_line := row.way[v].line;
@@ -375,6 +429,7 @@ begin
               table[f].pred := victim_entry;
               table[f].has_read := FAULT = 8;
               undefine table[f].inherited;
+              undefine table[f].replay;
             endif;
           endfor;
         endif;
@@ -432,7 +487,14 @@ begin
   endif;
 
   serve_in_order(e, l);
+  if allocated | position < ENTRIES then
+    assert wait_count = 0 | wait_order[0] = e "request served ahead of an older waiting request";
+  endif;
+  if position < ENTRIES then
+    end_oldest_wait();
+  endif;
   undefine table[e].inherited;
+  undefine table[e].replay;
   table[e].response := response;
   n := count_targets(targets);
   table[e].count := n;
@@ -548,6 +610,8 @@ begin
   for l : line_t do
     arrivals[l] := 0;
   endfor;
+  undefine wait_order;
+  wait_count := 0;
 end;
 
 -- one clock cycle, in which a request or a message on the ack port may arrive
@@ -740,6 +804,11 @@ begin
       if table[candidate].phase = Issue then
         issue_valid := false;
         undefine issue;
+      endif;
+      -- only the text as written holds back new lookups alone, so the bit is left undefined
+      -- otherwise to keep the state count down
+      if !PROPOSED_ORDER then
+        table[candidate].replay := table[candidate].phase = Ready;
       endif;
       table[candidate].phase := Lookup;
       table[candidate].has_read := true;
