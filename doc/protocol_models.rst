@@ -399,12 +399,14 @@ Proposed rule: while a request of the set waits, the lookup of every request
 that is not waiting counts every way as pinned, whether the request is new or
 replayed behind a freed predecessor. A lookup that hits is still not held back.
 
-Bench test: fill a set and withhold the grant acknowledgments that pin its
-ways. Let one request wait, then evict a shared line by a miss while the
+The RTL holds back such a replay, and the specification now states the rule.
+The slice bench's ``wait_order`` run tests it in six rounds: a set's ways are
+pinned by withheld grant acknowledgments, a miss evicts a shared line while the
 sharer's ``Upgrade`` of that line is in flight, so that the ``Upgrade`` is held
-behind the victim entry in a lower entry than the waiter. Acknowledge the
-back-invalidation and then one pinning grant, and require the waiter's
-completion before the ``Upgrade``'s.
+behind the victim entry in a lower entry than a waiting miss, and after the
+back-invalidation and one pinning grant are acknowledged the waiting miss must
+be answered first. The reference model reports any request, new or replayed,
+that is given a way while an older miss of its set waits.
 
 Checks seen to fail
 -------------------
