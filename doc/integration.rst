@@ -7,9 +7,9 @@ adapter abuts the bottom (spine) end of the top, where the ``d2d_``, APB, test,
 clock and reset pins are. The mesh routers sit beyond the left and right die
 edges, facing each slice's outer edge. Layout figures below are those of the
 slice of run 06 and the top of run 07, both routed and extracted, unless they
-name another run; the outline, pins and supply grid are the same in run 19,
+name another run; the outline, pins and supply grid are the same in run 20,
 the layouts after the repairs that followed release 1.2, and the power, drop
-and clock figures below are run 19's.
+and clock figures below are run 20's.
 
 Slice outline and pins
 ----------------------
@@ -103,11 +103,11 @@ M9     vertical bundles of five 2.0 um    40 um a rail,  the top's supply pins, 
                                           20 um apart
 ====== ======================== ========= ============== ==========================================
 
-One slice draws 74.2 mW on the slice workload at 851 ps in the typical corner,
-from the slice's whole sign-off of run 19. That is 106 mA at the corner's
-0.70 V, 58.5 mW of it in the eight SRAMs. The four slices draw 296.9 mW, and
-the top with its own logic 302.2 mW (sign-off of the top, run 19). The slice's
-own static drop is 0.50% on VDD (3.5 mV) and 0.53% on VSS against its 1% share
+One slice draws 73.8 mW on the slice workload at 851 ps in the typical corner,
+from the slice's whole sign-off of run 20. That is 105 mA at the corner's
+0.70 V, 58.5 mW of it in the eight SRAMs. The four slices draw 295.3 mW, and
+the top with its own logic 300.5 mW (sign-off of the top, run 20). The slice's
+own static drop is 0.53% on VDD (3.7 mV) and 0.55% on VSS against its 1% share
 of the 3% limit. These power and drop figures are
 estimates (see Estimates).
 
@@ -115,20 +115,20 @@ The integrator must place the bumps of each rail on a 40 um grid, the rows 20 um
 above the top's lower edge and the columns of the two rails 20 um apart with a
 VDD column on the top's vertical centre line, since the M8 straps and the M9
 bundles follow that grid. With each bump taken as a 16 um pad, the top's own
-static drop is 0.91% on VDD and 1.00% on VSS, so the sum with the slice's drop
-is 1.41% and 1.53% against 3% (run 19).
+static drop is 1.04% on VDD and 0.98% on VSS, so the sum with the slice's drop
+is 1.56% and 1.52% against 3% (run 20).
 
 Clock
 -----
 
 ``clk`` enters at the spine end. The top's tree taps each slice clock pin
 earlier than the top's registers by the slice's mean register latency, which
-the slice's timing views give as their clock tree path: 223.6 ps at SS, 169.0
-ps at TT and 139.3 ps at FF (run 19). The port budgets count from that
+the slice's timing views give as their clock tree path: 220.7 ps at SS, 167.8
+ps at TT and 139.0 ps at FF (run 20). The port budgets count from that
 mean, so that a slice's port registers and the top's registers beside them
 clock together. ``pclk`` reaches only the top's APB block.
 
-The slice pins of run 19, timed by the project's clock network
+The slice pins of run 20, timed by the project's clock network
 script on sign-off's parasitics of the routed top (late arrival of the rising
 edge with the 5% derates), and how much later the top's own ``clk``
 registers are clocked on average:
@@ -137,15 +137,15 @@ registers are clocked on average:
 instance   SS arrival, slew FF arrival, slew top registers after the
                                              pin, SS / FF
 ========== ================ ================ =========================
-u_slice0   226.2, 30.5 ps   156.7, 19.2 ps   228.4 / 149.1 ps
-u_slice1   219.8, 24.0 ps   152.8, 16.1 ps   234.8 / 153.0 ps
-u_slice2   227.2, 31.5 ps   157.7, 20.6 ps   227.4 / 148.2 ps
-u_slice3   220.0, 24.2 ps   153.0, 16.4 ps   234.6 / 152.8 ps
+u_slice0   220.0, 30.7 ps   152.9, 19.6 ps   240.2 / 160.0 ps
+u_slice1   220.1, 29.1 ps   151.7, 18.5 ps   240.0 / 161.2 ps
+u_slice2   219.9, 30.6 ps   152.7, 19.4 ps   240.3 / 160.2 ps
+u_slice3   220.3, 29.3 ps   151.8, 18.7 ps   239.9 / 161.1 ps
 ========== ================ ================ =========================
 
-The two slices at the spine end are tapped about 7 ps later than the other
-pair. In flat timing of release 1.2's layout (run 16) the lower slices' registers
-are clocked 27.6 ps (SS) and 10.0 ps (FF) after the top's on average, and the
+The four pins are tapped within 0.4 ps of each other at SS and 1.2 ps at FF.
+In flat timing of release 1.2's layout (run 16) the lower slices' registers
+were clocked 27.6 ps (SS) and 10.0 ps (FF) after the top's on average, and the
 upper ones 13.4 and -0.8 ps. Every slice pin meets flat setup and hold in
 every instance (the document "Port budgets", section "Flat timing"), but a top
 that moves the taps must time flat again.
@@ -331,11 +331,11 @@ Estimates
 a 10% derate, and its power is that view's plus the specification's 4 mW per
 macro. These figures rest on it and are estimates:
 
-- the slice's power (74.2 mW), its current and the top's total power,
+- the slice's power (73.8 mW), its current and the top's total power,
 - the static IR drop of both levels,
 - the timing of every path that starts or ends at an SRAM, inside the slice
-  (setup +34.6 ps at SS and hold +1.9 ps at FF over the whole slice in its
-  sign-off of run 19).
+  (setup +19.7 ps at SS and hold +2.0 ps at FF over the whole slice in its
+  sign-off of run 20).
 
 No slice port path passes through an SRAM, so the port budgets, the flat slack
 at the slice pins and the clock taps above are not estimates.
@@ -346,10 +346,9 @@ Open items
 The project's list of pending sign-off misses is empty. Release 1.2 (run 17,
 commit 575bbd2) is signed off at both levels with the sign-off's release bars,
 as release 1.1 (run 13, commit fab2655) and release 1.0 (run 10, commit
-e38f034) were. Run 19, the layouts after the three repairs that followed
-release 1.2, is signed off at both levels with the
-sign-off's release bars (commit 1bc3373) but is not a release; its slice misses the standard-cell power target
-and release 1.2's hold-cell target (project front page, Open items). The figures
+e38f034) were. Run 20, the layouts after the three repairs that followed
+release 1.2, is signed off at both levels with the sign-off's release bars
+(commit 6132fb8) and meets every target, but is not a release. The figures
 that rest on the typical-only SRAM model (see Estimates) stay estimates.
 The other limits of what was checked (sampled DRC windows, LVS by tracing
 without device extraction, mutant survivors, compare points resting on random

@@ -37,6 +37,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 18  siargaon_dir routed +42.3  0      +12.3   0        0   17,454 own 18_release_1_1_rebuilt
 19  dir_slice    routed +34.6  0      +1.9    0        0   73,062     19_repairs
 19  siargaon_dir routed +75.4  0      +4.4    0        0   14,584 own 19_repairs
+20  dir_slice    routed +19.7  0      +2.0    0        0   71,676     20_power_and_taps
+20  siargaon_dir routed +74.0  0      +3.2    0        0   14,722 own 20_power_and_taps
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -124,3 +126,10 @@ release 1.2, with the slice outline held at its frozen size and the default
 routing rule on the nets into the slice clock pins. Its rows give sign-off's
 figures. Its record is ``19_repairs``, its excerpts
 ``19_signoff_dir_slice.txt`` and ``19_signoff_siargaon_dir.txt``.
+
+Run 20 lays out both levels again with power recovery on the routed slice and
+the slice's SRAM clocks aimed 25 ps ahead of their input registers, from the
+RTL of run 19. Its rows give sign-off's figures. Its record is
+``20_power_and_taps``, its excerpts ``20_signoff_dir_slice.txt`` and
+``20_signoff_siargaon_dir.txt``, and the views' MANIFEST
+``20_views_MANIFEST.txt``.
