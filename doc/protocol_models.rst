@@ -76,9 +76,14 @@ section "Lookup pipeline" and the section "Table entries" of the document
   (grant acknowledgment, last victim acknowledgment, ``Evict`` completion)
 - the agents, as in the message model
 
-Ready entries are replayed lowest entry first, as in the section "Victims", so
-a younger waiter often replays before an older one. It then finds every way
-pinned and waits again, keeping its place in the wait order.
+Ready entries are replayed in round-robin order, starting above the entry
+replayed last, as in the section "Victims", so a younger waiter can replay
+before an older one. It then finds every way pinned and waits again, keeping
+its place in the wait order. The bound that round-robin order gives, a replay
+within ``ACK_ENTRIES`` - 1 replays of other entries, is not checked here: a
+ready entry can only be passed over again and again by traffic on many lines
+at once, which needs far more entries and requests than the model holds. The
+slice bench's ``wait_order`` run tests it.
 
 Every decision of a cycle is taken on the registered state at the start of that
 cycle. In one cycle the model takes the ack-port message, selects a
@@ -390,7 +395,8 @@ cycle event
 16    the core's ``ReadShared`` of line 2 is matched into entry 2
 19    its cycle 4 falls in the cycle of line 1's grant acknowledgment: line 1 is
       still pinned, so entry 2 waits, and that release makes it ready
-21    both entries are ready, and the ``Upgrade`` replays first (lowest entry)
+21    both entries are ready, and the ``Upgrade`` replays first (nothing has
+      been replayed yet, so the round-robin search starts at entry 0)
 23    its cycle 4: miss, line 1 evicted, and the way is given to the ``Upgrade``
       while entry 2 still waits
 ===== ==========================================================================
@@ -451,7 +457,7 @@ pipeline_fault_converted_read_counted       the read of a converted lookup is st
                                             counted at its replay                     request
 pipeline_fault_replay_by_entry              a waiter's replay is not held back        served ahead of an
                                             behind an older waiter, so waiters take   older waiting request
-                                            ways lowest entry first, order size
+                                            ways in replay order, order size
 pipeline_fault_lookup_passes_waiter         a lookup that is not waiting is not held  served ahead of an
                                             back behind a waiter, order size          older waiting request
 =========================================== ========================================= ======================

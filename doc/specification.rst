@@ -124,7 +124,13 @@ is not waiting counts every way as pinned, whether the request is new or
 replayed behind a freed predecessor. The replay of a waiting request does the
 same while an older one of its set still waits. Each release that unpins a way
 of the set therefore serves the set's oldest waiting request. A lookup that
-hits is not held back. Ready entries are replayed lowest entry first.
+hits is not held back.
+
+Ready entries are replayed in round-robin order. Each replay takes the first
+ready entry above the entry replayed last, wrapping from the highest entry to
+entry 0, and the first replay after ``rst_n`` starts from entry 0. A ready entry
+is therefore replayed within ``ACK_ENTRIES`` - 1 replays of other entries,
+however often lower entries become ready.
 
 An evicted line always has at least one agent. Its back-invalidations take the
 entry that the lookup reserved, with the victim's line, the ``victim`` flag set,

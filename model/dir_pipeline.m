@@ -104,6 +104,7 @@ var
   arrivals     : array [line_t] of depth_t;
   wait_order   : array [entry_t] of entry_t;
   wait_count   : 0..ENTRIES;
+  replay_last  : entry_t;
 
 -- directory rows
 
@@ -222,9 +223,12 @@ begin
   return exists e : entry_t do table[e].phase = Free & !taken[e] end;
 end;
 
+-- round-robin from the entry after the last one replayed
 function first_ready() : 0..ENTRIES;
+var e : entry_t;
 begin
-  for e : entry_t do
+  for k : entry_t do
+    e := (replay_last + 1 + k) % ENTRIES;
     if table[e].phase = Ready then
       return e;
     endif;
@@ -612,6 +616,7 @@ begin
   endfor;
   undefine wait_order;
   wait_count := 0;
+  replay_last := ENTRIES - 1;
 end;
 
 -- one clock cycle, in which a request or a message on the ack port may arrive
@@ -798,6 +803,9 @@ begin
           table[candidate].tail := true;
         endif;
       endfor;
+    endif;
+    if table[candidate].phase = Ready then
+      replay_last := candidate;
     endif;
     if table[candidate].phase != Held then
       assert !table[candidate].has_read "second read for one request";

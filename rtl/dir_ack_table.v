@@ -93,6 +93,18 @@ module dir_ack_table #(
         end
     endfunction
 
+    function [2*N-1:0] lowest_double;
+        input [2*N-1:0] vector;
+        reg   [2*N-1:0] prefix;
+        integer step;
+        begin
+            prefix = vector;
+            for (step = 1; step < 2 * N; step = step * 2)
+                prefix = prefix | (prefix << step);
+            lowest_double = vector & ~(prefix << 1);
+        end
+    endfunction
+
     function [N-1:0] highest;
         input [N-1:0] vector;
         reg   [N-1:0] prefix;
@@ -589,7 +601,18 @@ module dir_ack_table #(
 
     // replay candidate, registered a cycle ahead of its read; after a replay the next cycle has no
     // candidate, which costs nothing because the next read is two cycles away
-    wire [N-1:0] ready_first = lowest(ready_vec);
+    // round-robin from the entry after the last one replayed, so that lower entries made ready again
+    // and again cannot hold back a higher one
+    reg  [6:0]   replay_last;
+    reg  [N-1:0] after_last;
+    integer a;
+    always @(*) begin
+        for (a = 0; a < N; a = a + 1)
+            after_last[a] = (a[6:0] > replay_last);
+    end
+
+    wire [2*N-1:0] ready_order = lowest_double({ready_vec, ready_vec & after_last});
+    wire [N-1:0]   ready_first = ready_order[N-1:0] | ready_order[2*N-1:N];
     reg [31:0] ready_key;
     reg [1:0]  ready_opcode;
     reg [7:0]  ready_requester;
@@ -624,6 +647,23 @@ module dir_ack_table #(
         .test_enable(scan_en),
         .gated_clk(replay_clk)
     );
+
+    // the first search after reset starts at entry 0
+    wire replay_last_clk;
+
+    dir_clock_gate u_replay_last_gate (
+        .clk(clk),
+        .enable(replay_valid | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(replay_last_clk)
+    );
+
+    always @(posedge replay_last_clk) begin
+        if (!rst_n)
+            replay_last <= N[6:0] - 7'd1;
+        else if (replay_take)
+            replay_last <= replay_index;
+    end
 
     always @(posedge replay_clk) begin
         replay_index <= encode(ready_first);
