@@ -93,18 +93,6 @@ module dir_ack_table #(
         end
     endfunction
 
-    function [2*N-1:0] lowest_double;
-        input [2*N-1:0] vector;
-        reg   [2*N-1:0] prefix;
-        integer step;
-        begin
-            prefix = vector;
-            for (step = 1; step < 2 * N; step = step * 2)
-                prefix = prefix | (prefix << step);
-            lowest_double = vector & ~(prefix << 1);
-        end
-    endfunction
-
     function [N-1:0] highest;
         input [N-1:0] vector;
         reg   [N-1:0] prefix;
@@ -611,8 +599,8 @@ module dir_ack_table #(
             after_last[a] = (a[6:0] > replay_last);
     end
 
-    wire [2*N-1:0] ready_order = lowest_double({ready_vec, ready_vec & after_last});
-    wire [N-1:0]   ready_first = ready_order[N-1:0] | ready_order[2*N-1:N];
+    wire [N-1:0] ready_after = ready_vec & after_last;
+    wire [N-1:0] ready_first = (|ready_after) ? lowest(ready_after) : lowest(ready_vec);
     reg [31:0] ready_key;
     reg [1:0]  ready_opcode;
     reg [7:0]  ready_requester;
