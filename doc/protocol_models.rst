@@ -229,16 +229,16 @@ Results
 
 The runs of ``make model`` on this machine, with two threads. The times are
 those of the verifier alone. Generating and compiling each verifier takes
-another 10 to 30 seconds, and the whole target about nine minutes.
+another 10 to 30 seconds, and the whole target about 13 minutes.
 
 =========================== ============= ========== ======= ====================
 run                         model         states     time    result
 =========================== ============= ========== ======= ====================
 messages_collision          messages      42,394     0 s     no error
-messages_eviction           messages      1,912,808  92 s    no error
-pipeline_lines              pipeline      2,491,911  58 s    no error
-pipeline_ways               pipeline      1,653,896  42 s    no error
-pipeline_order              pipeline      647,531    14 s    no error
+messages_eviction           messages      1,912,808  84 s    no error
+pipeline_lines              pipeline      7,071,664  178 s   no error
+pipeline_ways               pipeline      4,961,688  130 s   no error
+pipeline_order              pipeline      2,158,277  48 s    no error
 =========================== ============= ========== ======= ====================
 
 The runs of the text as written, each with one proposed rule taken out, fail
