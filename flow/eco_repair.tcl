@@ -28,6 +28,12 @@ if {[info exists eco_recover_margins]} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
+# A level may widen the hold margin at some inputs for the last repair. Recovery runs with the
+# usual margin, because the wider one left it nothing to give on a routed slice.
+if {[info exists eco_port_hold]} {
+  lassign $eco_port_hold pattern margin
+  set_input_delay {*}$port_edge -min -$margin [get_ports $pattern]
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin $eco_setup_margin
 detailed_placement
