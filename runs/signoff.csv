@@ -5,18 +5,18 @@ dir_slice,bench_lookups_per_cycle,0.5
 dir_slice,bench_req_to_inv_cycles,6
 dir_slice,bench_window_end_ns,4338
 dir_slice,bench_window_start_ns,933
-dir_slice,cell_area_um2,10532.5
+dir_slice,cell_area_um2,10445.3
 dir_slice,core_area_um2,32764.2
 dir_slice,die_area_um2,33572.5
 dir_slice,excepted_endpoints,0
 dir_slice,exceptions,4
-dir_slice,hold_slack_ns,0.001984
+dir_slice,hold_slack_ns,0.002081
 dir_slice,period_ns,0.851
-dir_slice,power_mw,73.8207
-dir_slice,setup_slack_ns,0.019694
-dir_slice,synth_cells,60704
+dir_slice,power_mw,73.76
+dir_slice,setup_slack_ns,0.020411
+dir_slice,synth_cells,61702
 dir_slice,timed_endpoints,51396
-dir_slice,wire_length_um,687921
+dir_slice,wire_length_um,755361
 siargaon_dir,bench_completions_per_cycle,1.9973
 siargaon_dir,bench_cycles,4526
 siargaon_dir,bench_lookups_per_cycle,2
@@ -27,16 +27,16 @@ siargaon_dir,bench_top_req_to_cpl_cycles,12
 siargaon_dir,bench_top_req_to_inv_cycles,9
 siargaon_dir,bench_window_end_ns,3684
 siargaon_dir,bench_window_start_ns,1454.4
-siargaon_dir,cell_area_um2,2547.27
+siargaon_dir,cell_area_um2,2543.23
 siargaon_dir,core_area_um2,163263
 siargaon_dir,die_area_um2,163263
 siargaon_dir,excepted_endpoints,428
 siargaon_dir,exceptions,16
-siargaon_dir,hold_slack_ns,0.003191
+siargaon_dir,hold_slack_ns,0.004372
 siargaon_dir,max_delays_ns,0.851
 siargaon_dir,period_ns,0.851
-siargaon_dir,power_mw,300.499
-siargaon_dir,setup_slack_ns,0.074019
-siargaon_dir,synth_cells,10053
+siargaon_dir,power_mw,300.251
+siargaon_dir,setup_slack_ns,0.100967
+siargaon_dir,synth_cells,10043
 siargaon_dir,timed_endpoints,18490
-siargaon_dir,wire_length_um,199742
+siargaon_dir,wire_length_um,206221
