@@ -7,9 +7,9 @@ adapter abuts the bottom (spine) end of the top, where the ``d2d_``, APB, test,
 clock and reset pins are. The mesh routers sit beyond the left and right die
 edges, facing each slice's outer edge. Layout figures below are those of the
 slice of run 06 and the top of run 07, both routed and extracted, unless they
-name another run; the outline, pins and supply grid are the same in run 20,
+name another run; the outline, pins and supply grid are the same in run 21,
 the layouts after the repairs that followed release 1.2, and the power, drop
-and clock figures below are run 20's.
+and clock figures below are run 21's.
 
 Slice outline and pins
 ----------------------
@@ -104,10 +104,10 @@ M9     vertical bundles of five 2.0 um    40 um a rail,  the top's supply pins, 
 ====== ======================== ========= ============== ==========================================
 
 One slice draws 73.8 mW on the slice workload at 851 ps in the typical corner,
-from the slice's whole sign-off of run 20. That is 105 mA at the corner's
-0.70 V, 58.5 mW of it in the eight SRAMs. The four slices draw 295.3 mW, and
-the top with its own logic 300.5 mW (sign-off of the top, run 20). The slice's
-own static drop is 0.53% on VDD (3.7 mV) and 0.55% on VSS against its 1% share
+from the slice's whole sign-off of run 21. That is 105 mA at the corner's
+0.70 V, 58.6 mW of it in the eight SRAMs. The four slices draw 295.0 mW, and
+the top with its own logic 300.3 mW (sign-off of the top, run 21). The slice's
+own static drop is 0.52% on VDD (3.6 mV) and 0.41% on VSS against its 1% share
 of the 3% limit. These power and drop figures are
 estimates (see Estimates).
 
@@ -115,20 +115,20 @@ The integrator must place the bumps of each rail on a 40 um grid, the rows 20 um
 above the top's lower edge and the columns of the two rails 20 um apart with a
 VDD column on the top's vertical centre line, since the M8 straps and the M9
 bundles follow that grid. With each bump taken as a 16 um pad, the top's own
-static drop is 1.04% on VDD and 0.98% on VSS, so the sum with the slice's drop
-is 1.56% and 1.52% against 3% (run 20).
+static drop is 1.45% on VDD and 1.20% on VSS, so the sum with the slice's drop
+is 1.97% and 1.61% against 3% (run 21).
 
 Clock
 -----
 
 ``clk`` enters at the spine end. The top's tree taps each slice clock pin
 earlier than the top's registers by the slice's mean register latency, which
-the slice's timing views give as their clock tree path: 220.7 ps at SS, 167.8
-ps at TT and 139.0 ps at FF (run 20). The port budgets count from that
+the slice's timing views give as their clock tree path: 228.2 ps at SS, 172.3
+ps at TT and 141.7 ps at FF (run 21). The port budgets count from that
 mean, so that a slice's port registers and the top's registers beside them
 clock together. ``pclk`` reaches only the top's APB block.
 
-The slice pins of run 20, timed by the project's clock network
+The slice pins of run 21, timed by the project's clock network
 script on sign-off's parasitics of the routed top (late arrival of the rising
 edge with the 5% derates), and how much later the top's own ``clk``
 registers are clocked on average:
@@ -137,13 +137,14 @@ registers are clocked on average:
 instance   SS arrival, slew FF arrival, slew top registers after the
                                              pin, SS / FF
 ========== ================ ================ =========================
-u_slice0   220.0, 30.7 ps   152.9, 19.6 ps   240.2 / 160.0 ps
-u_slice1   220.1, 29.1 ps   151.7, 18.5 ps   240.0 / 161.2 ps
-u_slice2   219.9, 30.6 ps   152.7, 19.4 ps   240.3 / 160.2 ps
-u_slice3   220.3, 29.3 ps   151.8, 18.7 ps   239.9 / 161.1 ps
+u_slice0   201.8, 26.8 ps   144.9, 17.3 ps   212.3 / 140.1 ps
+u_slice1   187.2, 26.8 ps   136.1, 17.8 ps   226.9 / 148.9 ps
+u_slice2   201.9, 26.9 ps   145.0, 17.4 ps   212.1 / 139.9 ps
+u_slice3   187.3, 26.9 ps   136.2, 17.9 ps   226.7 / 148.7 ps
 ========== ================ ================ =========================
 
-The four pins are tapped within 0.4 ps of each other at SS and 1.2 ps at FF.
+The four pins are tapped within 14.7 ps of each other at SS and 8.9 ps at FF,
+``u_slice1`` and ``u_slice3`` earlier.
 In flat timing of release 1.2's layout (run 16) the lower slices' registers
 were clocked 27.6 ps (SS) and 10.0 ps (FF) after the top's on average, and the
 upper ones 13.4 and -0.8 ps. Every slice pin meets flat setup and hold in
@@ -334,8 +335,8 @@ macro. These figures rest on it and are estimates:
 - the slice's power (73.8 mW), its current and the top's total power,
 - the static IR drop of both levels,
 - the timing of every path that starts or ends at an SRAM, inside the slice
-  (setup +19.7 ps at SS and hold +2.0 ps at FF over the whole slice in its
-  sign-off of run 20).
+  (setup +20.4 ps at SS and hold +2.1 ps at FF over the whole slice in its
+  sign-off of run 21).
 
 No slice port path passes through an SRAM, so the port budgets, the flat slack
 at the slice pins and the clock taps above are not estimates.
@@ -346,9 +347,9 @@ Open items
 The project's list of pending sign-off misses is empty. Release 1.2 (run 17,
 commit 575bbd2) is signed off at both levels with the sign-off's release bars,
 as release 1.1 (run 13, commit fab2655) and release 1.0 (run 10, commit
-e38f034) were. Run 20, the layouts after the three repairs that followed
+e38f034) were. Run 21, the layouts after the four repairs that followed
 release 1.2, is signed off at both levels with the sign-off's release bars
-(commit 6132fb8) and meets every target, but is not a release. The figures
+(commit c6eaf56) and meets every target, but is not a release. The figures
 that rest on the typical-only SRAM model (see Estimates) stay estimates.
 The other limits of what was checked (sampled DRC windows, LVS by tracing
 without device extraction, mutant survivors, compare points resting on random

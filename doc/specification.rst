@@ -440,5 +440,5 @@ The 20 nets nearest that aim by arrival are each tried with their wire.
 The macro's view asks 50 ps of hold at every input, and the lead also gives the
 read path, the slice's longest, more time. At the top
 the tree taps each slice clock pin earlier than the top registers by the slice's
-mean register latency (220.7 ps at SS in run 20), which the slice's views give as their
+mean register latency (228.2 ps at SS in run 21), which the slice's views give as their
 clock tree path.

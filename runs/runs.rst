@@ -39,6 +39,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 19  siargaon_dir routed +75.4  0      +4.4    0        0   14,584 own 19_repairs
 20  dir_slice    routed +19.7  0      +2.0    0        0   71,676     20_power_and_taps
 20  siargaon_dir routed +74.0  0      +3.2    0        0   14,722 own 20_power_and_taps
+21  dir_slice    routed +20.4  0      +2.1    0        0   71,748     21_replay_order
+21  siargaon_dir routed +101.0 0      +4.4    0        0   14,626 own 21_replay_order
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -133,3 +135,12 @@ RTL of run 19. Its rows give sign-off's figures. Its record is
 ``20_power_and_taps``, its excerpts ``20_signoff_dir_slice.txt`` and
 ``20_signoff_siargaon_dir.txt``, and the views' MANIFEST
 ``20_views_MANIFEST.txt``.
+
+Run 21 lays out both levels again after the fourth repair of the RTL, in which
+the ack table replays its ready entries round-robin, with 6 ps of hold kept at
+the slice's acknowledgment inputs for flat timing. Its rows give sign-off's
+figures. Its record is ``21_replay_order``, its excerpts
+``21_signoff_dir_slice.txt`` and ``21_signoff_siargaon_dir.txt``, and the
+views' MANIFEST ``21_views_MANIFEST.txt``. Two layouts before it, with the
+replay choice as first written and with 1 ps of hold at every slice input,
+failed the floorplan check and flat timing; the record gives their figures.
