@@ -224,6 +224,11 @@ under the hand-off SDC equals its slack under the constraints within
 0.001 ps in both modes at SS, TT and FF (494 ports of the slice, 1,600 of the
 top). ``make model`` passed all 25 runs in about 13 minutes.
 
+A local ``make ci`` (``.ci/run`` with ``CI=true`` and an empty home) on a
+clean checkout of commit 166a244, which holds this record, passed its 34 steps
+in 1,194 s, and its final DEFs of both levels, built with four threads, are
+byte for byte those of this run.
+
 Not done: ``make signoff`` did not run as one call to its end. Its own checks
 and both sign-off runs were run as its parts on the same build, since the
 slice's first sign-off run stopped it.
