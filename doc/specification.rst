@@ -298,20 +298,54 @@ the line, owned   20%            10%            10%         60%
 
 An agent sends no second request for a line while one is pending. Invalidation
 acknowledgments return 6 to 24 cycles after their packets and grant
-acknowledgments 4 to 16 cycles after their completions. With this order and mix
-the target of 2.0 lookups a cycle is met to two digits.
+acknowledgments 4 to 16 cycles after their completions. The run sends 48,200
+requests.
 
 A lookup is counted when its request leaves a spine queue for its slice (a
 ``d2d_req_credit`` pulse), because every request that a slice takes is looked
 up and written back exactly once. A replay after a pinned set or a victim
-conflict is not counted again. The window opens when 512 requests more than the
-span have been sent, so every line has been requested once and the mix of
-misses, hits and invalidations no longer changes, and it closes when 200
+conflict is not counted again. The sharers of each line, and with them the
+lines in overflow mode, build up over many passes of the span, so the
+acknowledgments owed by each lookup rise from about 1.25 over the first 5,000
+requests to about 2.37 once 27,500 requests have been sent, and stay there. The window
+therefore opens when 28,000 requests have been sent and closes when 200
 requests remain to be sent, before the stream drains. ``lookups_per_cycle`` is
 the count divided by the ``clk`` cycles of the window. The run also gives
 ``completions_per_cycle`` over the same window and the requests in flight at
 both of its ends. The two rates differ by the change in that number divided by
 the window's length.
+
+The run fails unless the window is settled. Between the window's two halves,
+split by requests sent, the acknowledgments a lookup must agree within 10%,
+and the shares of lookups that miss, that hit without invalidations and that
+invalidate within 0.01, 0.04 and 0.04. Each tolerance is about four times the
+spread between the halves from seed to seed. A lookup of a line in overflow
+mode can owe dozens of acknowledgments, so agreement to two digits would need
+a window about a hundred times longer.
+
+The settled workload misses the target of 2.0 lookups a cycle. Counting the
+grant acknowledgment of every request that is not an ``Evict``, it needs about
+2.37 acknowledgments a lookup. Each slice takes one acknowledgment a cycle, so
+0.5 lookups a cycle in a slice would need about 1.18 acknowledgments a cycle.
+With every input busy in every cycle the die could reach 4 / 2.37 = 1.69
+lookups a cycle. It reaches about 1.6, with every slice's acknowledgment input
+carrying 0.9 acknowledgments a cycle or more, because the stream is sent in line
+order and a slice whose spine queue is full holds back requests to the others. The run fails if the rate
+is below 1.95 while some slice's acknowledgment input carries less than 0.85
+acknowledgments a cycle, since the shortfall is then not the acknowledgment
+inputs'. Until about 11,000 requests have been sent, while fewer than 1.8
+acknowledgments a lookup are owed, the die performs 2.0 lookups a cycle.
+
+The slice testbench's workload run measures one slice's completions a cycle
+in the same way. It sends 14,000 requests from 64 cores and three remote dies to 768 lines of 256
+sets, drawn at random, and takes its window from the 9,000th to the 13,800th
+completion, after the mix has settled at about 2.2 acknowledgments a lookup.
+Its halves must agree within 14% in acknowledgments a lookup, within 0.01 in
+the shares of misses and hits and within 0.06 in the share of lookups that
+invalidate. The slice reaches about 0.46 lookups a cycle against 0.5, with its
+acknowledgment input carrying one acknowledgment in nearly every cycle, and the
+run fails if the rate is below 0.495 while that input carries less than 0.95
+acknowledgments a cycle.
 
 Clocks, resets and modes
 ------------------------
