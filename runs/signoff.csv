@@ -35,7 +35,7 @@ siargaon_dir,exceptions,16
 siargaon_dir,hold_slack_ns,0.004372
 siargaon_dir,max_delays_ns,0.851
 siargaon_dir,period_ns,0.851
-siargaon_dir,power_mw,300.491
+siargaon_dir,power_mw,312.751
 siargaon_dir,setup_slack_ns,0.100967
 siargaon_dir,synth_cells,10043
 siargaon_dir,timed_endpoints,18490
