@@ -41,6 +41,8 @@ run level        stage  WNS ps TNS ps hold ps overflow DRC cells      record
 20  siargaon_dir routed +74.0  0      +3.2    0        0   14,722 own 20_power_and_taps
 21  dir_slice    routed +20.4  0      +2.1    0        0   71,748     21_replay_order
 21  siargaon_dir routed +101.0 0      +4.4    0        0   14,626 own 21_replay_order
+22  dir_slice    routed +20.4  0      +2.1    0        0   71,748     22_settled_workload
+22  siargaon_dir routed +101.0 0      +4.4    0        0   14,626 own 22_settled_workload
 === ============ ====== ====== ====== ======= ======== === ========== ========================
 
 Run 01 had 96 table entries, run 02 had 60 and run 03 has 65.
@@ -144,3 +146,9 @@ figures. Its record is ``21_replay_order``, its excerpts
 views' MANIFEST ``21_views_MANIFEST.txt``. Two layouts before it, with the
 replay choice as first written and with 1 ps of hold at every slice input,
 failed the floorplan check and flat timing; the record gives their figures.
+
+Run 22 signs off run 21's layouts again after both benches' workload runs were
+made to measure the settled workload. Its rows repeat run 21's, since the
+layouts are the same. Its record is ``22_settled_workload`` and its excerpts
+``22_signoff_dir_slice.txt`` and ``22_signoff_siargaon_dir.txt``. Both levels
+give SIGNOFF OPEN, with the throughput goals pending.
