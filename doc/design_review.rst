@@ -21,14 +21,16 @@ R2    high     Three entries free. Two lookups issue, the     Every lookup reser
                first lookup's victim takes one entry and the  or replay and returns it in cycle 4 if unused. test=table_full
                second finds none, so its back-invalidations   New requests match only while free less
                are not counted.                               reserved is at least two.
-R3    high     Slice chosen by a fold of line[33:8] with set  Slice is line[1:0] XOR the pairs of            top bench test=sequential (1.999)
+R3    high     Slice chosen by a fold of line[33:8] with set  Slice is line[1:0] XOR the pairs of            top bench test=sequential (2.000)
                line[7:0] puts 256 consecutive lines in one    line[33:10], set line[9:2].
                slice, so a sequential stream runs at 0.5
                lookups a cycle.
-R4    high     A held request spends a read slot. Lanes,      The match runs every cycle, one cycle ahead of top bench test=workload (2.0);
-               slices and completion lanes are each exactly   the read, and a held request enters the table  make slot-counts (no read slot
-               2.0 a cycle, so a lost slot is never           without a read.
-               recovered.                                                                                    lost, run 08); pipeline model
+R4    high     A held request spends a read slot. Lanes,      The match runs every cycle, one cycle ahead of top bench test=sequential (2.000),
+               slices and completion lanes are each exactly   the read, and a held request enters the table  test=workload (1.598, set by the
+               2.0 a cycle, so a lost slot is never           without a read.                                acknowledgment inputs); make
+               recovered.                                                                                    slot-counts (no read slot lost to a
+                                                                                                             held request, runs 08 and 22);
+                                                                                                             pipeline model
 R5    medium   Fixed read and write-back parities make a lone A read issues in any cycle that is not a       slice bench test=latency (6 cycles at
                request wait a cycle, so the first             write-back and is at least two cycles after    both parities)
                invalidation comes in cycle 7 and the spare    the previous read. Correction moves into the

@@ -8,8 +8,9 @@ clock and reset pins are. The mesh routers sit beyond the left and right die
 edges, facing each slice's outer edge. Layout figures below are those of the
 slice of run 06 and the top of run 07, both routed and extracted, unless they
 name another run; the outline, pins and supply grid are the same in run 21,
-the layouts after the repairs that followed release 1.2, and the power, drop
-and clock figures below are run 21's.
+the layouts after the repairs that followed release 1.2. The clock figures
+below are run 21's, and the power and drop figures run 22's, from the same
+layouts on the settled workloads.
 
 Slice outline and pins
 ----------------------
@@ -103,10 +104,11 @@ M9     vertical bundles of five 2.0 um    40 um a rail,  the top's supply pins, 
                                           20 um apart
 ====== ======================== ========= ============== ==========================================
 
-One slice draws 73.8 mW on the slice workload at 851 ps in the typical corner,
-from the slice's whole sign-off of run 21. That is 105 mA at the corner's
-0.70 V, 58.6 mW of it in the eight SRAMs. The four slices draw 295.0 mW, and
-the top with its own logic 300.3 mW (sign-off of the top, run 21). The slice's
+One slice draws 76.8 mW on the settled slice workload at 851 ps in the typical
+corner, from the slice's whole sign-off of run 22. That is 110 mA at the
+corner's 0.70 V, 58.7 mW of it in the eight SRAMs. The four slices draw
+307.3 mW, and the top with its own logic 312.8 mW (sign-off of the top, run
+22). The slice's
 own static drop is 0.52% on VDD (3.6 mV) and 0.41% on VSS against its 1% share
 of the 3% limit. These power and drop figures are
 estimates (see Estimates).
@@ -115,8 +117,8 @@ The integrator must place the bumps of each rail on a 40 um grid, the rows 20 um
 above the top's lower edge and the columns of the two rails 20 um apart with a
 VDD column on the top's vertical centre line, since the M8 straps and the M9
 bundles follow that grid. With each bump taken as a 16 um pad, the top's own
-static drop is 1.45% on VDD and 1.20% on VSS, so the sum with the slice's drop
-is 1.97% and 1.61% against 3% (run 21).
+static drop is 1.40% on VDD and 1.18% on VSS, so the sum with the slice's drop
+is 1.92% and 1.59% against 3% (run 22).
 
 Clock
 -----
@@ -332,7 +334,7 @@ Estimates
 a 10% derate, and its power is that view's plus the specification's 4 mW per
 macro. These figures rest on it and are estimates:
 
-- the slice's power (73.8 mW), its current and the top's total power,
+- the slice's power (76.8 mW), its current and the top's total power,
 - the static IR drop of both levels,
 - the timing of every path that starts or ends at an SRAM, inside the slice
   (setup +20.4 ps at SS and hold +2.1 ps at FF over the whole slice in its
