@@ -235,6 +235,12 @@ level from every start state. Mutants: slice 30 of 30 and 19 of 20 in control
 logic, top 28 of 30 and 18 of 20, with run 21's survivors. Coverage: slice
 100% of lines and branches, top 100% and 99.5%.
 
+A local ``make ci`` (``.ci/run`` with ``CI=true`` and an empty home) on a
+clean checkout of commit 89a513e, which holds this record, passed its 34 steps
+in 1,242 s, and its final DEFs of both levels are byte for byte equal to run
+21's. Its longest step, the top's mutants, took 1,062 s (1,000 s for run
+21).
+
 Left open
 ---------
 
